@@ -3,7 +3,7 @@ Interface of the OBMC blender
 
 The block ``obmc`` takes the prediction of every block that the bitstream marks
 for overlapped motion compensation, applies the above pass and then the left
-pass of AV1 section 7.11.3.10 (overlapped motion compensation process), and
+pass of AV1 section 7.11.3.9 (overlapped motion compensation process), and
 sends the blended prediction on to reconstruction. It learns the neighbors of
 each block from a stream of mode-info records, and it fetches the neighbors'
 reference samples itself over an AXI4 read master. Software sets the reference
@@ -180,7 +180,7 @@ to 29, are reserved. Records of reserved kinds are accepted and dropped.
 
 Tiles are at most 4,096 luma samples wide, and frames at most 8,192 x 8,192.
 When an OBMC block's record arrives, the block lists the block's neighbors
-from the records seen before it, as AV1 7.11.3.10 does, with ``AvailU`` and
+from the records seen before it, as AV1 section 7.11.3.9 does, with ``AvailU`` and
 ``AvailL`` taken from the current tile. A frame-start record clears the
 neighbor stores and takes effect for the blocks after it. A tile-start record
 clears the neighbor stores.
@@ -270,7 +270,7 @@ another.
 Blending
 ~~~~~~~~
 
-Every output sample equals the sample that AV1 7.11.3.10 leaves in
+Every output sample equals the sample that AV1 sections 7.11.3.9 and 7.11.3.10 (overlap blending process) leave in
 ``CurrFrame`` after the above pass and then the left pass, for each plane,
 when the received prediction is taken as the block's own prediction. The
 neighbors' predictions follow AV1 7.11.3.4 (block inter prediction process),
@@ -457,7 +457,10 @@ reset and ``cmd_ready``, ``mi_ready``, ``pred_ready``, ``out_valid``,
 rising edge after ``rst_n`` is sampled high again. ``rst_n`` must be low for
 at least 4 ``clk`` cycles, and ``clk`` must run while it is low. A core reset
 drops every block in flight and every queued record and command, clears the
-reference cache and the counters, and leaves the register slave as it is. The
+reference cache and the counters, and leaves the register slave as it is. A
+core reset during a configuration copy ends that copy, and ``CFG_READY`` may
+then read 0 although the core has not kept the set, so software writes the set
+and ``CFG_READY`` again after every core reset. The
 inter predictor and reconstruction are reset with the block, or restart their
 streams at a frame-start record and a block boundary.
 

@@ -173,7 +173,7 @@ with ``nq_pop`` for one cycle.
 ``neighbor_t`` holds ``offset[4:0]`` (``x4 - MiCol`` or ``y4 - MiRow``, in MI),
 ``step[4:0]`` (``step4``, 2 to 16), ``ref[2:0]``, ``mv_row[14:0]``,
 ``mv_col[14:0]``, ``filter_x[1:0]`` and ``filter_y[1:0]``. Only inter
-neighbors are listed, so the counts of AV1 7.11.3.10 are already applied.
+neighbors are listed, so the counts of AV1 section 7.11.3.9 are already applied.
 
 Sequencer to reference cache
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

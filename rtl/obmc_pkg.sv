@@ -90,4 +90,145 @@ package obmc_pkg;
     endcase
   endfunction
 
+  // Subpel_Filters[filter][phase][tap], AV1 specification, section 7.11.3.4.
+  // Every coefficient is even, which the interpolator relies on.
+  function automatic logic signed [8:0] subpel_filter(
+    input logic [2:0] filter,
+    input logic [3:0] phase,
+    input logic [2:0] tap
+  );
+    logic signed [8:0] taps [8];
+    case ({filter, phase})
+      // regular
+      {3'd0, 4'd0}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd128, 9'sd0, 9'sd0, 9'sd0, 9'sd0};
+      {3'd0, 4'd1}: taps = '{9'sd0, 9'sd2, -9'sd6, 9'sd126, 9'sd8, -9'sd2, 9'sd0, 9'sd0};
+      {3'd0, 4'd2}: taps = '{9'sd0, 9'sd2, -9'sd10, 9'sd122, 9'sd18, -9'sd4, 9'sd0, 9'sd0};
+      {3'd0, 4'd3}: taps = '{9'sd0, 9'sd2, -9'sd12, 9'sd116, 9'sd28, -9'sd8, 9'sd2, 9'sd0};
+      {3'd0, 4'd4}: taps = '{9'sd0, 9'sd2, -9'sd14, 9'sd110, 9'sd38, -9'sd10, 9'sd2, 9'sd0};
+      {3'd0, 4'd5}: taps = '{9'sd0, 9'sd2, -9'sd14, 9'sd102, 9'sd48, -9'sd12, 9'sd2, 9'sd0};
+      {3'd0, 4'd6}: taps = '{9'sd0, 9'sd2, -9'sd16, 9'sd94, 9'sd58, -9'sd12, 9'sd2, 9'sd0};
+      {3'd0, 4'd7}: taps = '{9'sd0, 9'sd2, -9'sd14, 9'sd84, 9'sd66, -9'sd12, 9'sd2, 9'sd0};
+      {3'd0, 4'd8}: taps = '{9'sd0, 9'sd2, -9'sd14, 9'sd76, 9'sd76, -9'sd14, 9'sd2, 9'sd0};
+      {3'd0, 4'd9}: taps = '{9'sd0, 9'sd2, -9'sd12, 9'sd66, 9'sd84, -9'sd14, 9'sd2, 9'sd0};
+      {3'd0, 4'd10}: taps = '{9'sd0, 9'sd2, -9'sd12, 9'sd58, 9'sd94, -9'sd16, 9'sd2, 9'sd0};
+      {3'd0, 4'd11}: taps = '{9'sd0, 9'sd2, -9'sd12, 9'sd48, 9'sd102, -9'sd14, 9'sd2, 9'sd0};
+      {3'd0, 4'd12}: taps = '{9'sd0, 9'sd2, -9'sd10, 9'sd38, 9'sd110, -9'sd14, 9'sd2, 9'sd0};
+      {3'd0, 4'd13}: taps = '{9'sd0, 9'sd2, -9'sd8, 9'sd28, 9'sd116, -9'sd12, 9'sd2, 9'sd0};
+      {3'd0, 4'd14}: taps = '{9'sd0, 9'sd0, -9'sd4, 9'sd18, 9'sd122, -9'sd10, 9'sd2, 9'sd0};
+      {3'd0, 4'd15}: taps = '{9'sd0, 9'sd0, -9'sd2, 9'sd8, 9'sd126, -9'sd6, 9'sd2, 9'sd0};
+      // smooth
+      {3'd1, 4'd0}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd128, 9'sd0, 9'sd0, 9'sd0, 9'sd0};
+      {3'd1, 4'd1}: taps = '{9'sd0, 9'sd2, 9'sd28, 9'sd62, 9'sd34, 9'sd2, 9'sd0, 9'sd0};
+      {3'd1, 4'd2}: taps = '{9'sd0, 9'sd0, 9'sd26, 9'sd62, 9'sd36, 9'sd4, 9'sd0, 9'sd0};
+      {3'd1, 4'd3}: taps = '{9'sd0, 9'sd0, 9'sd22, 9'sd62, 9'sd40, 9'sd4, 9'sd0, 9'sd0};
+      {3'd1, 4'd4}: taps = '{9'sd0, 9'sd0, 9'sd20, 9'sd60, 9'sd42, 9'sd6, 9'sd0, 9'sd0};
+      {3'd1, 4'd5}: taps = '{9'sd0, 9'sd0, 9'sd18, 9'sd58, 9'sd44, 9'sd8, 9'sd0, 9'sd0};
+      {3'd1, 4'd6}: taps = '{9'sd0, 9'sd0, 9'sd16, 9'sd56, 9'sd46, 9'sd10, 9'sd0, 9'sd0};
+      {3'd1, 4'd7}: taps = '{9'sd0, -9'sd2, 9'sd16, 9'sd54, 9'sd48, 9'sd12, 9'sd0, 9'sd0};
+      {3'd1, 4'd8}: taps = '{9'sd0, -9'sd2, 9'sd14, 9'sd52, 9'sd52, 9'sd14, -9'sd2, 9'sd0};
+      {3'd1, 4'd9}: taps = '{9'sd0, 9'sd0, 9'sd12, 9'sd48, 9'sd54, 9'sd16, -9'sd2, 9'sd0};
+      {3'd1, 4'd10}: taps = '{9'sd0, 9'sd0, 9'sd10, 9'sd46, 9'sd56, 9'sd16, 9'sd0, 9'sd0};
+      {3'd1, 4'd11}: taps = '{9'sd0, 9'sd0, 9'sd8, 9'sd44, 9'sd58, 9'sd18, 9'sd0, 9'sd0};
+      {3'd1, 4'd12}: taps = '{9'sd0, 9'sd0, 9'sd6, 9'sd42, 9'sd60, 9'sd20, 9'sd0, 9'sd0};
+      {3'd1, 4'd13}: taps = '{9'sd0, 9'sd0, 9'sd4, 9'sd40, 9'sd62, 9'sd22, 9'sd0, 9'sd0};
+      {3'd1, 4'd14}: taps = '{9'sd0, 9'sd0, 9'sd4, 9'sd36, 9'sd62, 9'sd26, 9'sd0, 9'sd0};
+      {3'd1, 4'd15}: taps = '{9'sd0, 9'sd0, 9'sd2, 9'sd34, 9'sd62, 9'sd28, 9'sd2, 9'sd0};
+      // sharp
+      {3'd2, 4'd0}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd128, 9'sd0, 9'sd0, 9'sd0, 9'sd0};
+      {3'd2, 4'd1}: taps = '{-9'sd2, 9'sd2, -9'sd6, 9'sd126, 9'sd8, -9'sd2, 9'sd2, 9'sd0};
+      {3'd2, 4'd2}: taps = '{-9'sd2, 9'sd6, -9'sd12, 9'sd124, 9'sd16, -9'sd6, 9'sd4, -9'sd2};
+      {3'd2, 4'd3}: taps = '{-9'sd2, 9'sd8, -9'sd18, 9'sd120, 9'sd26, -9'sd10, 9'sd6, -9'sd2};
+      {3'd2, 4'd4}: taps = '{-9'sd4, 9'sd10, -9'sd22, 9'sd116, 9'sd38, -9'sd14, 9'sd6, -9'sd2};
+      {3'd2, 4'd5}: taps = '{-9'sd4, 9'sd10, -9'sd22, 9'sd108, 9'sd48, -9'sd18, 9'sd8, -9'sd2};
+      {3'd2, 4'd6}: taps = '{-9'sd4, 9'sd10, -9'sd24, 9'sd100, 9'sd60, -9'sd20, 9'sd8, -9'sd2};
+      {3'd2, 4'd7}: taps = '{-9'sd4, 9'sd10, -9'sd24, 9'sd90, 9'sd70, -9'sd22, 9'sd10, -9'sd2};
+      {3'd2, 4'd8}: taps = '{-9'sd4, 9'sd12, -9'sd24, 9'sd80, 9'sd80, -9'sd24, 9'sd12, -9'sd4};
+      {3'd2, 4'd9}: taps = '{-9'sd2, 9'sd10, -9'sd22, 9'sd70, 9'sd90, -9'sd24, 9'sd10, -9'sd4};
+      {3'd2, 4'd10}: taps = '{-9'sd2, 9'sd8, -9'sd20, 9'sd60, 9'sd100, -9'sd24, 9'sd10, -9'sd4};
+      {3'd2, 4'd11}: taps = '{-9'sd2, 9'sd8, -9'sd18, 9'sd48, 9'sd108, -9'sd22, 9'sd10, -9'sd4};
+      {3'd2, 4'd12}: taps = '{-9'sd2, 9'sd6, -9'sd14, 9'sd38, 9'sd116, -9'sd22, 9'sd10, -9'sd4};
+      {3'd2, 4'd13}: taps = '{-9'sd2, 9'sd6, -9'sd10, 9'sd26, 9'sd120, -9'sd18, 9'sd8, -9'sd2};
+      {3'd2, 4'd14}: taps = '{-9'sd2, 9'sd4, -9'sd6, 9'sd16, 9'sd124, -9'sd12, 9'sd6, -9'sd2};
+      {3'd2, 4'd15}: taps = '{9'sd0, 9'sd2, -9'sd2, 9'sd8, 9'sd126, -9'sd6, 9'sd2, -9'sd2};
+      // bilinear
+      {3'd3, 4'd0}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd128, 9'sd0, 9'sd0, 9'sd0, 9'sd0};
+      {3'd3, 4'd1}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd120, 9'sd8, 9'sd0, 9'sd0, 9'sd0};
+      {3'd3, 4'd2}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd112, 9'sd16, 9'sd0, 9'sd0, 9'sd0};
+      {3'd3, 4'd3}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd104, 9'sd24, 9'sd0, 9'sd0, 9'sd0};
+      {3'd3, 4'd4}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd96, 9'sd32, 9'sd0, 9'sd0, 9'sd0};
+      {3'd3, 4'd5}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd88, 9'sd40, 9'sd0, 9'sd0, 9'sd0};
+      {3'd3, 4'd6}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd80, 9'sd48, 9'sd0, 9'sd0, 9'sd0};
+      {3'd3, 4'd7}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd72, 9'sd56, 9'sd0, 9'sd0, 9'sd0};
+      {3'd3, 4'd8}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd64, 9'sd64, 9'sd0, 9'sd0, 9'sd0};
+      {3'd3, 4'd9}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd56, 9'sd72, 9'sd0, 9'sd0, 9'sd0};
+      {3'd3, 4'd10}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd48, 9'sd80, 9'sd0, 9'sd0, 9'sd0};
+      {3'd3, 4'd11}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd40, 9'sd88, 9'sd0, 9'sd0, 9'sd0};
+      {3'd3, 4'd12}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd32, 9'sd96, 9'sd0, 9'sd0, 9'sd0};
+      {3'd3, 4'd13}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd24, 9'sd104, 9'sd0, 9'sd0, 9'sd0};
+      {3'd3, 4'd14}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd16, 9'sd112, 9'sd0, 9'sd0, 9'sd0};
+      {3'd3, 4'd15}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd8, 9'sd120, 9'sd0, 9'sd0, 9'sd0};
+      // regular four-tap
+      {3'd4, 4'd0}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd128, 9'sd0, 9'sd0, 9'sd0, 9'sd0};
+      {3'd4, 4'd1}: taps = '{9'sd0, 9'sd0, -9'sd4, 9'sd126, 9'sd8, -9'sd2, 9'sd0, 9'sd0};
+      {3'd4, 4'd2}: taps = '{9'sd0, 9'sd0, -9'sd8, 9'sd122, 9'sd18, -9'sd4, 9'sd0, 9'sd0};
+      {3'd4, 4'd3}: taps = '{9'sd0, 9'sd0, -9'sd10, 9'sd116, 9'sd28, -9'sd6, 9'sd0, 9'sd0};
+      {3'd4, 4'd4}: taps = '{9'sd0, 9'sd0, -9'sd12, 9'sd110, 9'sd38, -9'sd8, 9'sd0, 9'sd0};
+      {3'd4, 4'd5}: taps = '{9'sd0, 9'sd0, -9'sd12, 9'sd102, 9'sd48, -9'sd10, 9'sd0, 9'sd0};
+      {3'd4, 4'd6}: taps = '{9'sd0, 9'sd0, -9'sd14, 9'sd94, 9'sd58, -9'sd10, 9'sd0, 9'sd0};
+      {3'd4, 4'd7}: taps = '{9'sd0, 9'sd0, -9'sd12, 9'sd84, 9'sd66, -9'sd10, 9'sd0, 9'sd0};
+      {3'd4, 4'd8}: taps = '{9'sd0, 9'sd0, -9'sd12, 9'sd76, 9'sd76, -9'sd12, 9'sd0, 9'sd0};
+      {3'd4, 4'd9}: taps = '{9'sd0, 9'sd0, -9'sd10, 9'sd66, 9'sd84, -9'sd12, 9'sd0, 9'sd0};
+      {3'd4, 4'd10}: taps = '{9'sd0, 9'sd0, -9'sd10, 9'sd58, 9'sd94, -9'sd14, 9'sd0, 9'sd0};
+      {3'd4, 4'd11}: taps = '{9'sd0, 9'sd0, -9'sd10, 9'sd48, 9'sd102, -9'sd12, 9'sd0, 9'sd0};
+      {3'd4, 4'd12}: taps = '{9'sd0, 9'sd0, -9'sd8, 9'sd38, 9'sd110, -9'sd12, 9'sd0, 9'sd0};
+      {3'd4, 4'd13}: taps = '{9'sd0, 9'sd0, -9'sd6, 9'sd28, 9'sd116, -9'sd10, 9'sd0, 9'sd0};
+      {3'd4, 4'd14}: taps = '{9'sd0, 9'sd0, -9'sd4, 9'sd18, 9'sd122, -9'sd8, 9'sd0, 9'sd0};
+      {3'd4, 4'd15}: taps = '{9'sd0, 9'sd0, -9'sd2, 9'sd8, 9'sd126, -9'sd4, 9'sd0, 9'sd0};
+      // smooth four-tap
+      {3'd5, 4'd0}: taps = '{9'sd0, 9'sd0, 9'sd0, 9'sd128, 9'sd0, 9'sd0, 9'sd0, 9'sd0};
+      {3'd5, 4'd1}: taps = '{9'sd0, 9'sd0, 9'sd30, 9'sd62, 9'sd34, 9'sd2, 9'sd0, 9'sd0};
+      {3'd5, 4'd2}: taps = '{9'sd0, 9'sd0, 9'sd26, 9'sd62, 9'sd36, 9'sd4, 9'sd0, 9'sd0};
+      {3'd5, 4'd3}: taps = '{9'sd0, 9'sd0, 9'sd22, 9'sd62, 9'sd40, 9'sd4, 9'sd0, 9'sd0};
+      {3'd5, 4'd4}: taps = '{9'sd0, 9'sd0, 9'sd20, 9'sd60, 9'sd42, 9'sd6, 9'sd0, 9'sd0};
+      {3'd5, 4'd5}: taps = '{9'sd0, 9'sd0, 9'sd18, 9'sd58, 9'sd44, 9'sd8, 9'sd0, 9'sd0};
+      {3'd5, 4'd6}: taps = '{9'sd0, 9'sd0, 9'sd16, 9'sd56, 9'sd46, 9'sd10, 9'sd0, 9'sd0};
+      {3'd5, 4'd7}: taps = '{9'sd0, 9'sd0, 9'sd14, 9'sd54, 9'sd48, 9'sd12, 9'sd0, 9'sd0};
+      {3'd5, 4'd8}: taps = '{9'sd0, 9'sd0, 9'sd12, 9'sd52, 9'sd52, 9'sd12, 9'sd0, 9'sd0};
+      {3'd5, 4'd9}: taps = '{9'sd0, 9'sd0, 9'sd12, 9'sd48, 9'sd54, 9'sd14, 9'sd0, 9'sd0};
+      {3'd5, 4'd10}: taps = '{9'sd0, 9'sd0, 9'sd10, 9'sd46, 9'sd56, 9'sd16, 9'sd0, 9'sd0};
+      {3'd5, 4'd11}: taps = '{9'sd0, 9'sd0, 9'sd8, 9'sd44, 9'sd58, 9'sd18, 9'sd0, 9'sd0};
+      {3'd5, 4'd12}: taps = '{9'sd0, 9'sd0, 9'sd6, 9'sd42, 9'sd60, 9'sd20, 9'sd0, 9'sd0};
+      {3'd5, 4'd13}: taps = '{9'sd0, 9'sd0, 9'sd4, 9'sd40, 9'sd62, 9'sd22, 9'sd0, 9'sd0};
+      {3'd5, 4'd14}: taps = '{9'sd0, 9'sd0, 9'sd4, 9'sd36, 9'sd62, 9'sd26, 9'sd0, 9'sd0};
+      {3'd5, 4'd15}: taps = '{9'sd0, 9'sd0, 9'sd2, 9'sd34, 9'sd62, 9'sd30, 9'sd0, 9'sd0};
+      default: taps = '{default: 9'sd0};
+    endcase
+    subpel_filter = taps[tap];
+  endfunction
+
+  // Obmc_Mask_2 to Obmc_Mask_32 as get_obmc_mask selects them, AV1 specification, section 7.11.3.9
+  function automatic logic [6:0] obmc_mask(input logic [2:0] len_log2, input logic [4:0] index);
+    logic [6:0] mask_2 [2];
+    logic [6:0] mask_4 [4];
+    logic [6:0] mask_8 [8];
+    logic [6:0] mask_16 [16];
+    logic [6:0] mask_32 [32];
+    mask_2 = '{7'd45, 7'd64};
+    mask_4 = '{7'd39, 7'd50, 7'd59, 7'd64};
+    mask_8 = '{7'd36, 7'd42, 7'd48, 7'd53, 7'd57, 7'd61, 7'd64, 7'd64};
+    mask_16 = '{7'd34, 7'd37, 7'd40, 7'd43, 7'd46, 7'd49, 7'd52, 7'd54,
+                7'd56, 7'd58, 7'd60, 7'd61, 7'd64, 7'd64, 7'd64, 7'd64};
+    mask_32 = '{7'd33, 7'd35, 7'd36, 7'd38, 7'd40, 7'd41, 7'd43, 7'd44,
+                7'd45, 7'd47, 7'd48, 7'd50, 7'd51, 7'd52, 7'd53, 7'd55,
+                7'd56, 7'd57, 7'd58, 7'd59, 7'd60, 7'd60, 7'd61, 7'd62,
+                7'd64, 7'd64, 7'd64, 7'd64, 7'd64, 7'd64, 7'd64, 7'd64};
+    case (len_log2)
+      3'd1: obmc_mask = mask_2[index[0]];
+      3'd2: obmc_mask = mask_4[index[1:0]];
+      3'd3: obmc_mask = mask_8[index[2:0]];
+      3'd4: obmc_mask = mask_16[index[3:0]];
+      default: obmc_mask = mask_32[index];
+    endcase
+  endfunction
+
 endpackage

@@ -1,0 +1,577 @@
+// Reference cache: 64 sets of 4 lines, tags in flops, data in four banks
+//
+// A lookup compares the four ways of its set in the cycle it arrives and
+// registers the answer. A miss takes a way that is not pending and a free fill
+// slot, and the slot then waits for the address pipeline to send its AR. R
+// beats pass a two-entry skid buffer and write one bank each, in cycles where
+// the sequencer does not read that bank. A line turns valid when its last beat
+// is written. The aligner after the banks delivers the taps.
+module obmc_refcache #(
+  parameter int LANES = 4,
+  localparam int SW = (LANES >= 4) ? 8 : 4
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic test_enable,
+
+  // Lookup
+  input  logic lk_valid,
+  input  logic lk_probe,
+  input  logic [25:0] lk_key,
+  output logic lk_hit,
+  output logic lk_miss,
+  output logic [1:0] lk_way,
+
+  // Bank read
+  input  logic [3:0] rd_en,
+  input  logic [7:0] rd_addr [4],
+
+  // Aligner control and taps
+  input  logic al_valid,
+  input  logic [1:0] al_word,
+  input  logic [7:0] al_pos [SW],
+  input  logic [4:0] al_last,
+  output logic tap_valid,
+  output logic [9:0] tap_data [LANES][8],
+
+  // Frame start and halt
+  input  logic inv_req,
+  output logic inv_done,
+  output logic fills_idle,
+  input  logic halt,
+
+  // Configuration copy
+  input  logic [33:0] cfg_base [7][3],
+  input  logic [9:0] cfg_stride [7][2],
+  input  logic [10:0] cfg_axi_attr,
+
+  // AXI4 read master
+  output logic axi_arvalid,
+  input  logic axi_arready,
+  output logic [39:0] axi_araddr,
+  output logic [1:0] axi_arid,
+  output logic [7:0] axi_arlen,
+  output logic [2:0] axi_arsize,
+  output logic [1:0] axi_arburst,
+  output logic axi_arlock,
+  output logic [3:0] axi_arcache,
+  output logic [2:0] axi_arprot,
+  output logic [3:0] axi_arqos,
+  input  logic axi_rvalid,
+  output logic axi_rready,
+  input  logic [127:0] axi_rdata,
+  input  logic [1:0] axi_rid,
+  input  logic [1:0] axi_rresp,
+
+  // Status
+  output logic [31:0] miss_count,
+  output logic [31:0] axi_error_count,
+  output logic [31:0] stray_count,
+  output logic axi_error,
+  output logic stray
+);
+
+  // Probes start fills like any lookup, so the cache needs no probe flag.
+  // Only bit 1 of rresp tells an error.
+  logic [1:0] unused_inputs;
+  assign unused_inputs = {lk_probe, axi_rresp[0]};
+
+  // Tag table
+  logic [19:0] tag_key [64][4];
+  logic [3:0] tag_valid [64];
+  logic [3:0] tag_pending [64];
+  logic [1:0] tag_pointer [64];
+
+  // Fill table
+  logic [3:0] fill_busy;
+  logic [3:0] fill_waiting;
+  logic [3:0] fill_outstanding;
+  logic [1:0] fill_received [4];
+  logic [1:0] fill_written [4];
+  logic [25:0] fill_key [4];
+  logic [1:0] fill_way [4];
+
+  // Lookup, cycle c
+  logic [5:0] lookup_set;
+  logic [19:0] lookup_tag;
+  logic [3:0] match;
+  logic [3:0] hit_ways;
+  logic [3:0] present_ways;
+  logic [3:0] free_ways;
+  logic [3:0] open_ways;
+  logic [1:0] hit_way;
+  logic [1:0] victim;
+  logic [1:0] slot;
+  logic lookup_hit;
+  logic allocate;
+
+  assign lookup_set = {lk_key[11:8], lk_key[1:0]};
+  assign lookup_tag = {lk_key[25:12], lk_key[7:2]};
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      match[w] = tag_key[lookup_set][w] == lookup_tag;
+    end
+  end
+
+  assign hit_ways = match & tag_valid[lookup_set];
+  assign present_ways = match & (tag_valid[lookup_set] | tag_pending[lookup_set]);
+  assign free_ways = ~tag_valid[lookup_set] & ~tag_pending[lookup_set];
+  assign open_ways = ~tag_pending[lookup_set];
+  assign lookup_hit = lk_valid & (|hit_ways);
+
+  always_comb begin
+    hit_way = 2'd0;
+    for (int w = 3; w >= 0; w--) begin
+      if (hit_ways[w]) begin
+        hit_way = 2'(w);
+      end
+    end
+  end
+
+  // Victim: the lowest free way, else the first open way from the pointer
+  always_comb begin
+    logic [1:0] start_way;
+    logic [1:0] candidate;
+    start_way = tag_pointer[lookup_set];
+    victim = start_way;
+    for (int n = 3; n >= 0; n--) begin
+      candidate = start_way + 2'(n);
+      if (open_ways[candidate]) begin
+        victim = candidate;
+      end
+    end
+    for (int w = 3; w >= 0; w--) begin
+      if (free_ways[w]) begin
+        victim = 2'(w);
+      end
+    end
+  end
+
+  always_comb begin
+    slot = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (!fill_busy[i]) begin
+        slot = 2'(i);
+      end
+    end
+  end
+
+  assign allocate = lk_valid & ~(|present_ways) & (|open_ways) & ~(&fill_busy) & ~halt & ~inv_req;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lk_hit <= 1'b0;
+      lk_miss <= 1'b0;
+    end else begin
+      lk_hit <= lookup_hit;
+      lk_miss <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lk_way <= lookup_hit ? hit_way : victim;
+  end
+
+  // Skid buffer head and fill write
+  logic [1:0] skid_valid;
+  logic [1:0] skid_drop;
+  logic [1:0] skid_id [2];
+  logic [79:0] skid_data [2];
+  logic skid_head;
+  logic skid_tail;
+  logic head_valid;
+  logic head_drop;
+  logic [1:0] head_id;
+  logic [1:0] head_bank;
+  logic head_write;
+  logic pop;
+  logic complete;
+  logic [5:0] complete_set;
+  logic [1:0] complete_way;
+  logic [7:0] fill_address;
+  logic [3:0] fill_write;
+
+  assign head_valid = skid_valid[skid_head];
+  assign head_drop = skid_drop[skid_head];
+  assign head_id = skid_id[skid_head];
+  assign head_bank = fill_written[head_id];
+  assign head_write = head_valid & ~head_drop & ~rd_en[head_bank];
+  assign pop = head_valid & (head_drop | ~rd_en[head_bank]);
+  assign complete = head_write & (fill_written[head_id] == 2'd3);
+  assign complete_set = {fill_key[head_id][11:8], fill_key[head_id][1:0]};
+  assign complete_way = fill_way[head_id];
+  assign fill_address = {complete_set, complete_way};
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      fill_write[b] = head_write & (head_bank == 2'(b));
+    end
+  end
+
+  // Frame-start invalidation, once no fill is left
+  logic invalidate;
+
+  assign invalidate = inv_req & ~inv_done & ~(|fill_busy);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      inv_done <= 1'b0;
+    end else begin
+      inv_done <= invalidate;
+    end
+  end
+
+  // Tag state, one clock gate per set and one per key
+  for (genvar s = 0; s < 64; s++) begin : g_set
+    logic allocate_here;
+    logic complete_here;
+    logic state_clk;
+    logic [3:0] valid_next;
+    logic [3:0] pending_next;
+
+    assign allocate_here = allocate & (lookup_set == 6'(s));
+    assign complete_here = complete & (complete_set == 6'(s));
+
+    always_comb begin
+      valid_next = tag_valid[s];
+      pending_next = tag_pending[s];
+      for (int w = 0; w < 4; w++) begin
+        if (allocate_here && victim == 2'(w)) begin
+          valid_next[w] = 1'b0;
+          pending_next[w] = 1'b1;
+        end
+        if (complete_here && complete_way == 2'(w)) begin
+          valid_next[w] = 1'b1;
+          pending_next[w] = 1'b0;
+        end
+      end
+      if (invalidate) begin
+        valid_next = 4'b0000;
+      end
+    end
+
+    obmc_clock_gate u_state_gate (
+      .clk(clk),
+      .enable(reset | invalidate | allocate_here | complete_here),
+      .test_enable(test_enable),
+      .gated_clk(state_clk)
+    );
+
+    logic [3:0] valid;
+    logic [3:0] pending;
+    logic [1:0] pointer;
+
+    always_ff @(posedge state_clk) begin
+      if (reset) begin
+        valid <= 4'b0000;
+        pending <= 4'b0000;
+        pointer <= 2'd0;
+      end else begin
+        valid <= valid_next;
+        pending <= pending_next;
+        if (allocate_here) begin
+          pointer <= victim + 2'd1;
+        end
+      end
+    end
+
+    assign tag_valid[s] = valid;
+    assign tag_pending[s] = pending;
+    assign tag_pointer[s] = pointer;
+
+    for (genvar w = 0; w < 4; w++) begin : g_way
+      logic key_clk;
+
+      obmc_clock_gate u_key_gate (
+        .clk(clk),
+        .enable(allocate_here & (victim == 2'(w))),
+        .test_enable(test_enable),
+        .gated_clk(key_clk)
+      );
+
+      logic [19:0] key;
+
+      always_ff @(posedge key_clk) begin
+        key <= lookup_tag;
+      end
+
+      assign tag_key[s][w] = key;
+    end
+  end
+
+  // Address pipeline and AR
+  logic address_busy;
+  logic start;
+  logic [1:0] start_id;
+  logic ar_done;
+
+  always_comb begin
+    start_id = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (fill_waiting[i]) begin
+        start_id = 2'(i);
+      end
+    end
+  end
+
+  assign start = ~address_busy & (|fill_waiting);
+  assign ar_done = axi_arvalid & axi_arready;
+
+  obmc_axi_read_address u_address (
+    .clk(clk),
+    .reset(reset),
+    .test_enable(test_enable),
+    .start(start),
+    .start_id(start_id),
+    .start_key(fill_key[start_id]),
+    .busy(address_busy),
+    .cfg_base(cfg_base),
+    .cfg_stride(cfg_stride),
+    .cfg_axi_attr(cfg_axi_attr),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_arid(axi_arid),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arlock(axi_arlock),
+    .axi_arcache(axi_arcache),
+    .axi_arprot(axi_arprot),
+    .axi_arqos(axi_arqos)
+  );
+
+  // R transfer. A beat is classified when it is taken, because its ID can
+  // be allocated again while it waits in the skid buffer.
+  logic rready;
+  logic take;
+  logic take_drop;
+  logic take_error;
+
+  assign axi_rready = rready & ~reset;
+  assign take = axi_rvalid & axi_rready;
+  assign take_drop = ~fill_outstanding[axi_rid];
+  assign take_error = axi_rresp[1];
+
+  // Fill table
+  for (genvar i = 0; i < 4; i++) begin : g_fill
+    logic allocate_here;
+    logic entry_clk;
+
+    assign allocate_here = allocate & (slot == 2'(i));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        fill_busy[i] <= 1'b0;
+        fill_waiting[i] <= 1'b0;
+        fill_outstanding[i] <= 1'b0;
+        fill_received[i] <= 2'd0;
+        fill_written[i] <= 2'd0;
+      end else begin
+        if (allocate_here) begin
+          fill_busy[i] <= 1'b1;
+          fill_waiting[i] <= 1'b1;
+        end else if (complete && head_id == 2'(i)) begin
+          fill_busy[i] <= 1'b0;
+        end
+        if (start && start_id == 2'(i)) begin
+          fill_waiting[i] <= 1'b0;
+        end
+        if (ar_done && axi_arid == 2'(i)) begin
+          fill_outstanding[i] <= 1'b1;
+        end else if (take && !take_drop && axi_rid == 2'(i) && fill_received[i] == 2'd3) begin
+          fill_outstanding[i] <= 1'b0;
+        end
+        if (take && !take_drop && axi_rid == 2'(i)) begin
+          fill_received[i] <= fill_received[i] + 2'd1;
+        end
+        if (head_write && head_id == 2'(i)) begin
+          fill_written[i] <= fill_written[i] + 2'd1;
+        end
+      end
+    end
+
+    obmc_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(allocate_here),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    logic [25:0] key;
+    logic [1:0] way;
+
+    always_ff @(posedge entry_clk) begin
+      key <= lk_key;
+      way <= victim;
+    end
+
+    assign fill_key[i] = key;
+    assign fill_way[i] = way;
+  end
+
+  // Skid buffer, two entries. rready stays high while an entry is free.
+  logic [1:0] skid_count_next;
+
+  always_comb begin
+    skid_count_next = 2'(skid_valid[0]) + 2'(skid_valid[1]) + 2'(take) - 2'(pop);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_valid <= 2'b00;
+      skid_head <= 1'b0;
+      skid_tail <= 1'b0;
+      rready <= 1'b0;
+    end else begin
+      if (pop) begin
+        skid_valid[skid_head] <= 1'b0;
+        skid_head <= ~skid_head;
+      end
+      if (take) begin
+        skid_valid[skid_tail] <= 1'b1;
+        skid_tail <= ~skid_tail;
+      end
+      rready <= skid_count_next < 2'd2;
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    logic entry_clk;
+
+    obmc_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(take & (skid_tail == 1'(e))),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    logic drop;
+    logic [1:0] id;
+    logic [79:0] data;
+
+    always_ff @(posedge entry_clk) begin
+      drop <= take_drop;
+      id <= axi_rid;
+      for (int s = 0; s < 8; s++) begin
+        data[10 * s +: 10] <= axi_rdata[16 * s +: 10];
+      end
+    end
+
+    assign skid_drop[e] = drop;
+    assign skid_id[e] = id;
+    assign skid_data[e] = data;
+  end
+
+  // Banks. A read of the sequencer always wins, and the fill beat waits.
+  logic [127:0] write_data;
+  logic [127:0] bank_data [4];
+  logic [3:0] bank_load;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      write_data[16 * s +: 16] = {6'b000000, skid_data[skid_head][10 * s +: 10]};
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    obmc_sram_256x128 u_bank (
+      .clk(clk),
+      .enable(rd_en[b] | fill_write[b]),
+      .write(fill_write[b]),
+      .address(rd_en[b] ? rd_addr[b] : fill_address),
+      .write_data(write_data),
+      .read_data(bank_data[b])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_load <= 4'b0000;
+    end else begin
+      bank_load <= rd_en;
+    end
+  end
+
+  obmc_aligner #(
+    .LANES(LANES)
+  ) u_aligner (
+    .clk(clk),
+    .reset(reset),
+    .test_enable(test_enable),
+    .bank_load(bank_load),
+    .bank_data(bank_data),
+    .al_valid(al_valid),
+    .al_word(al_word),
+    .al_pos(al_pos),
+    .al_last(al_last),
+    .tap_valid(tap_valid),
+    .tap_data(tap_data)
+  );
+
+  // Idle status
+  logic [3:0] busy_next;
+
+  always_comb begin
+    busy_next = fill_busy;
+    if (allocate) begin
+      busy_next[slot] = 1'b1;
+    end
+    if (complete) begin
+      busy_next[head_id] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fills_idle <= 1'b1;
+    end else begin
+      fills_idle <= ~(|busy_next);
+    end
+  end
+
+  // Counters and sticky bits
+  logic count_miss;
+  logic count_error;
+  logic count_stray;
+
+  assign count_miss = ar_done;
+  assign count_error = take & take_error;
+  assign count_stray = take & take_drop;
+
+  obmc_refcache_counter u_miss_counter (
+    .clk(clk),
+    .reset(reset),
+    .test_enable(test_enable),
+    .increment(count_miss),
+    .count(miss_count)
+  );
+
+  obmc_refcache_counter u_error_counter (
+    .clk(clk),
+    .reset(reset),
+    .test_enable(test_enable),
+    .increment(count_error),
+    .count(axi_error_count)
+  );
+
+  obmc_refcache_counter u_stray_counter (
+    .clk(clk),
+    .reset(reset),
+    .test_enable(test_enable),
+    .increment(count_stray),
+    .count(stray_count)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      axi_error <= 1'b0;
+      stray <= 1'b0;
+    end else begin
+      axi_error <= axi_error | count_error;
+      stray <= stray | count_stray;
+    end
+  end
+
+endmodule

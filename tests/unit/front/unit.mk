@@ -1,0 +1,42 @@
+# Unit tests of the register slave and the mode-info scanner, run from the repository root
+FRONT_BUILD ?= build/front
+FRONT_TESTS := tests/unit/front
+FRONT_JOBS ?= 2
+FRONT_TIMEOUT ?= 600
+
+FRONT_VERILATOR := verilator --binary --timing -j $(FRONT_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY
+FRONT_LINT := verilator --lint-only -Wall $(FRONT_TESTS)/lint.vlt
+
+SCANNER_RTL := rtl/obmc_pkg.sv rtl/obmc_scanner.sv rtl/obmc_sync.sv rtl/obmc_clock_gate.sv rtl/obmc_sram_256x64.sv
+SCANNER_MODELS := tb/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv
+REGS_RTL := rtl/obmc_regs.sv rtl/obmc_sync.sv rtl/obmc_clock_gate.sv
+REGS_MODELS := tb/models/ICGx2_ASAP7_75t_R.sv
+
+.PHONY: unit-front unit-front-lint unit-front-regs unit-front-scanner unit-front-mutants
+
+unit-front: unit-front-lint unit-front-regs unit-front-scanner
+
+unit-front-lint:
+	$(FRONT_LINT) $(SCANNER_RTL) $(SCANNER_MODELS) --top-module obmc_scanner
+	$(FRONT_LINT) $(REGS_RTL) $(REGS_MODELS) --top-module obmc_regs
+
+$(FRONT_BUILD)/regs/regs_tb: $(REGS_RTL) $(REGS_MODELS) $(FRONT_TESTS)/regs_tb.sv
+	$(FRONT_VERILATOR) --top-module regs_tb -Mdir $(FRONT_BUILD)/regs -o regs_tb $^
+
+$(FRONT_BUILD)/scanner/scanner_tb: $(SCANNER_RTL) $(SCANNER_MODELS) $(FRONT_TESTS)/scanner_tb.sv
+	$(FRONT_VERILATOR) --top-module scanner_tb -Mdir $(FRONT_BUILD)/scanner -o scanner_tb $^
+
+# The testbench exits non-zero on a failed check, and the log must end with its count
+unit-front-regs: $(FRONT_BUILD)/regs/regs_tb
+	timeout $(FRONT_TIMEOUT) $< > $(FRONT_BUILD)/regs.log 2>&1 || { tail -n 20 $(FRONT_BUILD)/regs.log; exit 1; }
+	grep -E 'copies|passed' $(FRONT_BUILD)/regs.log
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(FRONT_BUILD)/regs.log
+
+unit-front-scanner: $(FRONT_BUILD)/scanner/scanner_tb
+	timeout $(FRONT_TIMEOUT) $< > $(FRONT_BUILD)/scanner.log 2>&1 || { tail -n 20 $(FRONT_BUILD)/scanner.log; exit 1; }
+	grep -E 'FIGURE|neighbors|passed' $(FRONT_BUILD)/scanner.log
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(FRONT_BUILD)/scanner.log
+
+# Every mutant of the RTL must make its testbench fail
+unit-front-mutants:
+	FRONT_BUILD=$(FRONT_BUILD) FRONT_JOBS=$(FRONT_JOBS) FRONT_TIMEOUT=$(FRONT_TIMEOUT) bash $(FRONT_TESTS)/mutants.sh
