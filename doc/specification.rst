@@ -58,7 +58,9 @@ raster order. A unit is processed as luma above, luma left, Cb above, Cb left,
 Cr above, Cr left. Above neighbors apply only to units in the block's top row
 of units and left neighbors only to units in its left column, because the
 overlap is at most 32 luma samples deep and neighbors never straddle a 64
-sample boundary.
+sample boundary. The overlap sizes are those of AV1 section 7.11.3.9
+(overlapped motion compensation process) and the weights those of section
+7.11.3.10 (overlap blending process).
 
 Within a pass each neighbor is one job. A job is cut into column strips of
 ``SW`` samples, where ``SW`` is 8 when ``LANES`` is 4 or more and 4 when it is
@@ -119,22 +121,28 @@ Buffer ports
 ~~~~~~~~~~~~
 
 Each buffer SRAM has one port. A blend reads its word at the end of ``T + 8``
-and writes it at the end of ``T + 13``, five edges apart, an odd number. Steps
-issue only on even cycles when ``LANES`` is 2 or 4. At ``LANES`` = 8 a step
-that blends into luma SRAM ``s`` issues only on cycles of parity ``s``, and a
-chroma step only on even cycles. Every blend read of one SRAM then falls on one
-parity of edges and every blend write on the other, so blends never collide.
-The input writer and output reader take the cycles that no blend uses, in
-turn.
+and writes it at the end of ``T + 13``, five edges apart, an odd number.
+
+A step is looked up in the two cycles before its issue, one line in each, so
+the sequencer attempts an issue at most every second cycle for every ``LANES``
+value. When ``LANES`` is 2 or 4 the attempts fall on even cycles. At
+``LANES`` = 8 a step that blends into luma SRAM ``s`` issues only on cycles of
+parity ``s``, and a step that misses its parity moves the next attempt by one
+cycle instead of two. Chroma steps have no parity rule of their own. Only a
+luma parity miss moves the attempts, so all chroma steps between two luma jobs
+issue on one parity. Every blend read of one SRAM then falls on one parity of
+edges and every blend write on the other, so blends never collide. The
+prediction buffer asserts this for every access. The input writer and output
+reader take the cycles that no blend uses, in turn.
 
 Corner dependency
 ~~~~~~~~~~~~~~~~~
 
 A blend reads its word five edges before the previous blend of that word
 writes it back only if the two steps issue less than six cycles apart. Every
-strip starts with seven steps that only fetch, so the first blend of any job
-comes at least 14 cycles (seven at ``LANES`` = 8) after the last blend of the
-job before it. The drain between the above and left passes is therefore part
+strip starts with seven steps that only fetch, and issue attempts are two
+cycles apart, so the first blend of any job comes at least 16 cycles after the
+last blend of the job before it, for every ``LANES`` value. The drain between the above and left passes is therefore part
 of the strip walk, and the sequencer carries an assertion that no blend issues
 within five cycles of an earlier blend of the same word.
 
@@ -171,18 +179,20 @@ with ``nq_pop`` for one cycle.
      - entries 0 to 3 above, 4 to 7 left, each of type ``obmc_pkg::neighbor_t``
 
 ``neighbor_t`` holds ``offset[4:0]`` (``x4 - MiCol`` or ``y4 - MiRow``, in MI),
-``step[4:0]`` (``step4``, 2 to 16), ``ref[2:0]``, ``mv_row[14:0]``,
+``step[4:0]`` (``step4``, 2 to 16), ``ref_frame[2:0]``, ``mv_row[14:0]``,
 ``mv_col[14:0]``, ``filter_x[1:0]`` and ``filter_y[1:0]``. Only inter
 neighbors are listed, so the counts of AV1 section 7.11.3.9 are already applied.
 
 Sequencer to reference cache
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Lookup. The sequencer drives ``lk_valid``, ``lk_probe`` and
-``lk_key[25:0]`` = {reference - 1 (3), plane (2), row (13), line column (8)}
-from its key register in cycle ``c``. The cache compares the four ways of set
-{row[3:0], line column[1:0]} in cycle ``c`` and registers the answer, valid in
-cycle ``c + 1``:
+Lookup. The sequencer drives ``lk_valid`` and ``lk_key[25:0]``
+= {reference - 1 (3), plane (2), row (13), line column (8)} from its key
+register in cycle ``c``. Line A of a step is looked up in ``T - 2`` and line B, if the step
+needs one, in ``T - 1``. ``lk_probe`` is held low, and the cache ignores it,
+since a probe would start a fill like any other lookup. The cache compares the
+four ways of set {row[3:0], line column[1:0]} in cycle ``c`` and registers the
+answer, valid in cycle ``c + 1``:
 
 .. list-table::
    :header-rows: 1
@@ -193,20 +203,40 @@ cycle ``c + 1``:
    * - ``lk_hit``, ``lk_way[1:0]``
      - the line is valid in that way
    * - ``lk_miss``
-     - the line was absent: a way has been allocated and a fill started
+     - the line was absent: a way has been allocated and a fill slot taken
    * - (none of them)
-     - the line is being filled, or no way or fill slot is free: look it up again later
+     - the line is being filled, no way or fill slot is free, ``halt`` is high or an invalidation is requested: look it up again later
 
-A miss allocates a way that is not pending (an invalid one first, else by a
-round-robin pointer of the set), and only when a fill slot is free and the
-block is not halted. The line's data stays readable for two cycles after a hit,
-because a fill into its way writes no earlier than the fourth cycle after the
-allocation.
+A miss allocates the lowest way that is neither valid nor pending, else the
+first way from the set's round-robin pointer that is not pending, and moves
+the pointer past it. It needs a free fill slot (the lowest one is taken), and
+it is refused while ``halt`` or ``inv_req`` is high. The allocated way turns
+invalid and pending at once, and turns valid when the fill writes its last
+beat into its bank.
 
-Bank read. In the issue cycle the sequencer drives, combinationally from its
-lookup registers, ``rd_en[3:0]`` and ``rd_addr[4][7:0]`` = {set, way} for each
-bank. A fill write takes a bank only in a cycle in which ``rd_en`` of that bank
-is low.
+Fill timing. The slot waits for the address pipeline, which takes one request
+at a time through four registers (key, base and stride, row product and base
+plus column, AR register). The AR therefore goes out at least five cycles
+after the allocation, and a new request can start at most every five cycles. R
+beats pass a two-entry skid buffer, so the first fill write comes at least
+seven cycles after the allocation. A line that hit is read in the next cycle
+or the one after, so its way, even if it is allocated again in the cycle after
+the hit, still holds the old line when it is read.
+
+Outstanding reads and stray beats. A fill is outstanding from its AR
+handshake to the handshake of its fourth beat, and its slot stays busy until
+that beat is written. Each beat is judged at its R handshake: a beat whose ID
+has no read outstanding is marked stray there, counted, kept so in its skid
+entry, and dropped when it leaves the skid buffer. A beat is never judged
+again later, because its ID may have been given to a new fill while it
+waited.
+
+Bank read. In the issue cycle the sequencer drives ``rd_en[3:0]`` and
+``rd_addr[4][7:0]`` = {set, way} for each bank, combinationally from its issue
+decision, its own registered way of line A and the cache's registered
+``lk_way`` of line B. A fill write takes a bank only in a cycle in which
+``rd_en`` of that bank is low, and otherwise waits at the head of the skid
+buffer while ``axi_rready`` falls.
 
 Aligner control, in cycle ``T + 2``: ``al_valid``, ``al_word[1:0]`` (the bank
 of the step's first word), ``al_pos[SW][7:0]`` (position of tap 0 of each
@@ -217,10 +247,12 @@ inside the frame). Tap ``t`` of column ``k`` is sample
 delivers beat ``b`` (columns ``b * LANES`` to ``b * LANES + LANES - 1``) as
 ``tap_valid`` and ``tap_data[LANES][8][9:0]`` in cycle ``T + 3 + b``.
 
-Frame start and halt: ``inv_req`` asks the cache to clear every line once no
-fill is outstanding, and ``inv_done`` pulses when it has. ``fills_idle`` is high
-while no fill is outstanding and no read address waits. ``halt`` stops
-allocation.
+Frame start and halt. ``inv_req`` asks the cache to clear every line. The
+cache does so once no fill slot is busy, counting slots that still wait to
+send their AR, and pulses ``inv_done`` in the next cycle. Nothing is allocated
+while ``inv_req`` is high. ``fills_idle`` is a register that is high while no
+fill slot is busy. ``halt`` stops allocation, and ``STATUS.halted`` is
+``halt`` and ``fills_idle`` together.
 
 Sequencer to interpolator
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,6 +302,160 @@ Luma row ``r`` is in luma SRAM ``r mod 2`` at word ``(r >> 1) * 8 + column / 8``
 Cb row ``r`` is at word ``r * 4 + column / 8`` of the chroma SRAM, and Cr row
 ``r`` at word ``128 + r * 4 + column / 8``.
 
+Reference cache protocol
+------------------------
+
+The cache keeps a table of four fills that the AXI read channel answers out
+of order, and its lookup reads the tag table in one cycle while fills change it
+in later ones. We checked both with two Murphi models before the cache RTL was
+written, using the Rumur model checker. The message model is the line protocol
+as messages: lines, fill table, AR register and a memory side that accepts
+reads and returns their beats one at a time, of any ID and in any
+interleaving, with error responses and stray beats on IDs it holds no read
+for. It also has frame starts that change the memory at once, invalidation,
+halt, and a core reset that clears the core but not the memory. The pipeline
+model is the lookup, fill and bank-read path cycle by cycle. One rule firing is
+one clock, and its parameters are that cycle's lookup, bank read, AR handshake
+and offered R beat. It holds the tags with their round-robin pointers, the
+fill table, the banks, the two-entry skid buffer with ``rready`` from a flop,
+and the answers of the last two cycles, which a bank read may use one at a
+time or both together.
+
+.. list-table:: Model sizes
+   :header-rows: 1
+
+   * - Model
+     - Sets x ways
+     - Keys
+     - Fill IDs
+     - Beats a line (banks)
+   * - messages
+     - 2 x 2
+     - 3 per set
+     - 2
+     - 2
+   * - pipeline
+     - 1 x 3
+     - 4
+     - 2
+     - 2 (2)
+   * - RTL
+     - 64 x 4
+     - 2\ :sup:`26`
+     - 4
+     - 4 (4)
+
+Sets, ways, keys and IDs are scalarsets, so symmetric states are counted once.
+Three keys per set is the least that makes a set evict. At two keys and two
+ways no line is ever replaced, and our first message runs at that size passed
+without checking eviction at all.
+
+The models check these properties:
+
+* ownership: a busy fill owns one pending line of its key, a pending line has
+  exactly one fill, and a key is in at most one way of its set
+* data: outside an invalidation every valid line holds its key's data of the
+  current frame, beat by beat, and a valid line is completely written
+* order: the beats of a fill are written in order
+* bank reads: a read after a hit returns the data of the line that hit, never
+  a half-written or replaced way, and a pending line is never a victim
+* halt: with ``halt`` set and the fills idle, the memory holds no read of the
+  core
+* progress: no state is stuck, and from every state the fills can drain and a
+  pending invalidation can complete
+
+Two variants must fail, and the model target checks that each fails with the
+expected error.
+
+.. list-table:: Model runs (Rumur with the model target's options on one thread, commit 868e1af)
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - States
+     - Time
+   * - message model
+     - no error
+     - 196,776
+     - 10 s
+   * - pipeline model
+     - no error
+     - 10,218
+     - 19 s
+   * - message model without the halt rule
+     - fails: "stale beat taken as fill data"
+     - 13,740 to the error
+     - below 1 s
+   * - pipeline model, victim chosen by the pointer alone
+     - fails: "a pending line is never a victim"
+     - 1,302 to the error
+     - 1 s
+
+The number of states before an error depends on the search order, so it
+changes with the thread count.
+
+What the models leave out. Both run below the RTL's sizes: two beats and two
+banks instead of four, and two fill IDs instead of four. The counters are not
+modelled, only the sticky bits. The message model takes a beat off the channel
+and handles it in one step, so the skid buffer appears only as the point where
+a beat is judged. The pipeline model has no strays, error responses,
+invalidation, halt or reset, which the message model covers. It has one set,
+so both lines of a step share it, which includes the real case of adjacent
+line columns in different sets. A run of the pipeline model at 2 sets of 2
+ways and 3 keys reached 210,000 states in 230 s and did not finish its
+progress check within the five-minute limit, so that size was cut to one set.
+Progress in Rumur means that a good state can be reached from every state, not
+that it is reached under fairness. A sequencer that read one bank in every
+cycle would hold a fill beat at the head of the skid buffer forever. The real
+sequencer reads a bank only to issue a step whose lines hit, and every strip
+ends, but the models do not prove this.
+
+What the models found, and what we decided:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Finding
+     - Decision in the RTL
+   * - A stray beat judged when it left the skid buffer was written into a new
+       line, because its ID had been given to a new fill while it waited
+     - A beat is judged at its R handshake, and the skid entry keeps the
+       verdict
+   * - A stray beat taken between a slot's allocation and its AR handshake was
+       written as data
+     - A fill is outstanding from its AR handshake to the handshake of its
+       fourth beat. The slot stays busy until that beat is written
+   * - A stray beat offered before an AR and taken after it cannot be told from
+       the first beat of the new read
+     - Nothing in the RTL. Testbenches offer a stray beat only on an ID with no
+       read outstanding and accept no AR while it waits
+   * - With the core reset allowed at any time, an old read's beat was taken as
+       data of a new read of the same ID (ten steps). It needs a memory that
+       accepts a second read of an ID before answering the first, which AXI
+       allows, so the memory side now holds two reads per ID
+     - A core reset must follow ``CTRL.halt`` and ``STATUS.halted``, as the
+       interface states
+   * - Clearing the lines with a fill outstanding let the late fill validate a
+       line with the previous frame's data
+     - Invalidation waits until no slot is busy, including slots still waiting
+       to send their AR, and nothing is allocated while ``inv_req`` is high
+   * - A way read one cycle after it is allocated again
+     - Safe without margin, because reads win the bank port. In the RTL the
+       first fill write comes at least seven cycles after the allocation anyway
+   * - A line set valid when its last beat is taken from the channel fails "a
+       valid line is completely written", because the beat can still wait for
+       its bank
+     - A line turns valid when its last beat is written
+
+The cache unit test drives random traffic that can produce each of these
+situations (strays on idle IDs with the AR channel held, error beats,
+interleaved IDs, invalidation with fills in flight, banks held by reads, and a
+core reset after halt). It does not yet drive them one by one as directed
+tests. It fails for RTL variants that judge a beat by its slot instead of its
+AR handshake, let a fill write override a read, set a line valid one beat
+early, or invalidate with fills in flight.
+
 Clocks, resets and test
 -----------------------
 
@@ -290,3 +476,820 @@ slave side. ``CTRL.halt`` and ``STATUS.halted`` cross each through its own
 A register group of eight bits or more that has an enable is clocked through
 ``obmc_clock_gate``, whose test enable is ``scan_en | test_mode``. Smaller
 groups hold their value through a multiplexer.
+
+Sizes and margins
+-----------------
+
+The figures below are derived from the RTL, the interface document and the
+flow as they stand at commit 868e1af. Where a figure comes from a setting of
+the flow, the stage is named. Power and drop figures rest on the SRAMs'
+typical-only model and are estimates.
+
+Outline
+~~~~~~~
+
+The nine SRAMs take a fixed area. The ``fakeram_256x128`` abstract is 16.72 x
+84 um and the ``fakeram_256x64`` abstract 16.72 x 42 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Count
+     - Area (um\ :sup:`2`)
+   * - 256x128 (four cache banks, three buffer SRAMs)
+     - 7
+     - 7 x 1,404.48 = 9,831.36
+   * - 256x64 (above-row store)
+     - 2
+     - 2 x 702.24 = 1,404.48
+   * - Total
+     - 9
+     - 11,235.84
+
+The floorplan stage sizes the core from the synthesized cell area ``A_cells``
+and the macro area ``A_macros`` at the target utilization ``u`` = 0.54 and the
+aspect ratio ``r`` = 4.0 of the flow settings::
+
+    A_core = (A_cells + A_macros) / u
+    H      = sqrt(A_core / r),   W = A_core / H
+
+It then rounds ``H`` up to whole rows of 0.27 um until the core's top edge
+falls on the 48 nm grid of the SRAMs' M4 pins, ``W`` up to 0.216 um, and each
+die side, with the 1.08 um core margin on both sides, up to 24 nm plus a
+multiple of 192 nm, so that a mirrored copy keeps its pins on tracks.
+
+The outline now set in the flow settings is the plan's estimate: core
+368.064 x 91.8 um (33,788.28 um\ :sup:`2`), die 370.392 x 94.104 um. Read
+backwards, it holds 33,788.28 x 0.54 - 11,235.84 = 7,009.8 um\ :sup:`2` of
+cells, which is the plan's 50,000 cells at 0.140 um\ :sup:`2` a cell. The
+units as built are far larger (see the cell count below). At the same mean
+cell area, 84,200 cells without the buffer give::
+
+    A_cells >= 84,200 x 0.140           = 11,805 um2
+    A_core  >= (11,805 + 11,236) / 0.54 = 42,667 um2
+    H       >= sqrt(42,667 / 4)         = 103.3 um  (388 rows, 104.76 um)
+    W       >= 42,667 / 103.3           = 413.1 um  (413.208 um)
+
+This is an estimate from the unit counts. The outline is recomputed from the
+flow's own synthesized area, and then fixed in the flow settings when the RTL
+is frozen. From then on only the utilization may change. The floorplan's
+fixed columns (eight macro columns of 16.848 um and channels of 16.2, 16.2,
+1.08 and 21.6 um) take 189.864 um of the width, so the logic columns grow from
+178.2 um now to about 223 um.
+
+Pins
+~~~~
+
+The ports are counted from the top module's port list. East has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 8 46
+
+   * - Edge
+     - Ports
+     - Pins
+     - Count
+   * - south
+     - ``cmd_*``, ``mi_*``
+     - 132
+     - 2 x (valid, ready, 64 data)
+   * - south
+     - ``clk``, ``rst_n``
+     - 2
+     -
+   * - south
+     - ``pred_*``
+     - 130
+     - valid, ready, 128 data
+   * - north
+     - ``out_*``
+     - 130
+     - valid, ready, 128 data
+   * - west
+     - ``axi_*``
+     - 204
+     - AR 69 (valid, ready, address 40, ID 2, length 8, size 3, burst 2, lock, cache 4, protection 3, QoS 4), R 135 (valid, ready, data 128, ID 2, response 2, last)
+   * - west
+     - ``ahb_*``, ``hclk``, ``hresetn``
+     - 88
+     - AHB 86 (select, address 12, transfer 2, write, size 3, write data 32, ready, ready out, read data 32, response), two clock and reset
+   * - west
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 34
+     - 2 + 16 + 16
+
+That is 264 pins south, 130 north and 326 west. The pin stage of the
+floorplan places each group on a 96 nm slot grid that starts at 12 nm. Every
+slot lies on an M4 and M5 track (48 nm pitch, offset 12 nm), and every second
+slot on an M6 and M7 track (64 nm pitch, offset 12 nm in the flow's own track
+settings, which replace the platform's 16 nm for M6 and M7). The upper layer
+(M7 on the north and south edges, M6 on the west) takes only even slots, and
+the two layers alternate.
+
+.. list-table:: Pin pitch by group (floorplan settings, die 370.392 x 94.104 um)
+   :header-rows: 1
+
+   * - Group
+     - Range (um)
+     - Pitch
+     - Layers
+     - Pitch per layer
+   * - ``cmd_*``, ``mi_*``
+     - 40.0 to 170.0
+     - 960 nm
+     - M7, M5
+     - 1,920 nm (30 M7 or 40 M5 tracks)
+   * - ``clk``, ``rst_n``
+     - centre, 183.2 to 187.2
+     - 1,824 nm
+     - M7, M5
+     -
+   * - ``pred_*``
+     - 232.1 to 367.1
+     - 960 nm
+     - M7, M5
+     - 1,920 nm
+   * - ``out_*``
+     - 331.5 to 351.1 (channel east of luma 1)
+     - 96 nm
+     - M7, M5
+     - 192 nm (3 M7 or 4 M5 tracks)
+   * - ``axi_*``
+     - 2.0 to 48.0
+     - 192 nm
+     - M6, M4
+     - 384 nm (6 M6 or 8 M4 tracks)
+   * - AHB, ``hclk``, ``hresetn``
+     - 50.0 to 74.0
+     - 192 nm
+     - M6, M4
+     - 384 nm
+   * - scan and test
+     - 76.0 to 88.0
+     - 288 nm
+     - M6, M4
+     - 576 nm
+
+The south pins take 125.8 + 1.8 + 123.8 um of the 370.392 um edge and the
+north pins 12.4 um. The west pins lie between 2 and 88 um of the 94.104 um
+edge. The tightest group
+is ``out_*``, with a pin every three M7 tracks and every four M5 tracks, which
+leaves two free M7 tracks and three free M5 tracks between neighbors. The groups are placed by absolute
+ranges except ``pred_*`` (from the core's east end) and ``out_*`` (the output
+channel), so the pitches stay the same when the outline grows. Note that the
+``cmd_*`` pins come first along the south edge (40 to 102 um) and the
+``mi_*`` pins second (103 to 166 um), while the scanner that takes ``mi_*``
+lies west of the sequencer that takes ``cmd_*``. Both groups lie under the
+macro columns and run in the strip of rows below them.
+
+SRAM channels
+~~~~~~~~~~~~~
+
+Every SRAM has all its signal pins on one vertical edge, on M4. A 256x128
+macro has 267: 128 read data, 128 write data, 8 address, write enable, chip
+enable and clock. Only 10 bits of every 16-bit sample are used, so 80 read
+outputs carry data and 48 are left open, and 48 write inputs are tied low next
+to the macro. That leaves 171 routed nets a macro: 80 read, 80 write, 8
+address, two enables and the clock.
+
+Beside the pins sit the registers and cells that serve one macro. For a cache
+bank these are the aligner's 80 capture flops, the address multiplexer
+between the sequencer's read and the fill write, and the hold buffers. The
+SRAMs need 55 ps of hold at the fast corner, which takes up to five buffers on
+each of the 90 driven inputs if the clock pins get no early arrival.
+
+.. list-table:: Cells at the pin edge of one cache bank (upper bound)
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Area (um\ :sup:`2`)
+   * - capture flops (``SDFHx1``, 0.36 um\ :sup:`2`)
+     - 80
+     - 29
+   * - hold buffers (``BUFx2``, 0.073 um\ :sup:`2`), five on each driven input
+     - 450
+     - 33
+   * - address multiplexer, enables, tie cells
+     - about 60
+     - 5
+   * - Total
+     -
+     - 67
+
+At the placement density of 0.62 these cells take 67 / 0.62 = 108 um\
+:sup:`2`, a strip 1.3 um wide along the 84 um edge. The routing takes more.
+Each of the 171 nets turns from its M4 pin onto a vertical M5 track in the
+channel before it runs along the strip, which is at most 171 x 48 nm = 8.2 um
+of M5 if no two turns share a track. The M5 power straps (one pair every 5.4
+um, 0.12 um wide) take about another 1.5 um. So a channel that serves one pin
+edge needs about 1.3 + 8.2 + 1.5 = 11 um, and one that serves two needs about
+20 um.
+
+.. list-table:: Channels as the floorplan builds them (floorplan settings and log of the placed stand-in)
+   :header-rows: 1
+
+   * - Channel
+     - Pin edges served
+     - Gap between macros
+     - Rows (less 1.08 um halos)
+     - Need
+   * - west of the above-row SRAMs
+     - 2 x 256x64 (139 pins each)
+     - scanner column, 19.7 um
+     - 18.5 um
+     - 11 um
+   * - ``bank01``
+     - bank 0
+     - 16.328 um
+     - 14.168 um
+     - 11 um
+   * - sequencer column
+     - bank 1, bank 2
+     - 59.528 um
+     - 57.4 um
+     - 20 um plus the sequencer
+   * - ``bank23``
+     - bank 3
+     - 16.328 um
+     - 14.168 um
+     - 11 um
+   * - filters column
+     - luma 0
+     - 59.528 um
+     - 57.4 um
+     - 11 um plus the filters
+   * - ``luma01``
+     - none
+     - 1.208 um
+     - none
+     - 0
+   * - ``out``
+     - luma 1, chroma, and the ``out_*`` pins
+     - 21.728 um
+     - 19.568 um
+     - 20 um plus the output register
+
+The ``out`` channel is the tight one. It serves two pin edges and the 130
+north pins, whose M5 half takes every fourth M5 track over 12.4 um. The count
+of turns assumes that no two share an M5 track, and turns at different heights
+can share one, so the real need is lower. The ``bank01`` and ``bank23``
+channels keep 14.168 um of rows against the 14.0 um minimum row width of the
+settings, so a column snap that narrows them by one site would remove their
+rows. The global-route congestion map is the check of both.
+
+Nets across the macro columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro column covers the full 84 um height above the strip of rows at the
+bottom of the core. M1 to M4 are blocked over a macro, M5 and M7 run north to
+south and M8 and M9 carry only power, so M6 is the only layer that crosses a
+column from west to east. Over 84 um it has 84 / 0.064 = 1,312 tracks. The
+power-grid stage puts a VDD and VSS pair of 0.288 um M6 straps every 5.4 um, 15
+pairs over a macro in the placed stand-in. A strap with 40 nm spacing on each
+side blocks six or seven tracks, 183 in all, which leaves 1,312 - 183 = 1,129
+tracks for signals. The strip of rows below the macros (7.8 um at the frozen
+outline) adds about 100 M6 and 160 M4 tracks for the whole width.
+
+The counts below assume the placement that the columns are named for: the
+register slave, the AXI address pipeline, the input skids and the scanner west
+of the above-row SRAMs. The sequencer, the cache's tags and fill table, the R
+skid buffer and the aligner are between banks 1 and 2. The interpolator,
+blender and buffer control are in the filters column, and the output register
+is in the ``out`` channel. Counters are placed next to the register slave, so
+only their increments cross. Only the bits that carry data count, for example
+80 of the 128 bits of a sample word.
+
+.. list-table:: Interfaces and the columns they cross, at LANES = 4
+   :header-rows: 1
+   :widths: 44 8 48
+
+   * - Nets
+     - Count
+     - Columns crossed
+   * - record queue (``nq_*``, eight 47-bit neighbor entries)
+     - 450
+     - above, bank 0, bank 1
+   * - frame sizes of the configuration set and the copy handshake
+     - 198
+     - above, bank 0, bank 1
+   * - fill request to the AXI address pipeline, AR handshake and ID
+     - 33
+     - above, bank 0, bank 1
+   * - AXI R channel (valid, ready, 80 data, ID, error bit)
+     - 85
+     - above, bank 0, bank 1
+   * - command skid output (``size``, ``mi_row``, ``mi_col``, valid, ready)
+     - 28
+     - above, bank 0, bank 1
+   * - five counter increments, three sticky bits, halt, idle, reset, test enable
+     - 12
+     - above, bank 0, bank 1
+   * - scan chains (15, at most twice each)
+     - 30
+     - every column
+   * - bank 0 or bank 3 bus (80 read, 80 write, address, two enables)
+     - 170 each
+     - bank 1 or bank 2
+   * - taps to the interpolator (``1 + LANES x 80``)
+     - 321
+     - bank 2, bank 3
+   * - step fields to the interpolator (``st_*``)
+     - 45
+     - bank 2, bank 3
+   * - step fields to the blender (``bl_*``)
+     - 28
+     - bank 2, bank 3
+   * - row flags, final marks and unit queues (``row_held``, ``fin_*``, ``wu_*``, ``ru_*``)
+     - 169
+     - bank 2, bank 3
+   * - block counter increment, reset, test enable
+     - 3
+     - bank 2, bank 3
+   * - luma 1 and chroma buses
+     - 340
+     - luma 0, luma 1
+   * - luma 0 read data, output valid and ready, read select, reset, test enable
+     - 85
+     - luma 0, luma 1
+
+.. list-table:: Crossings against the 1,129 free M6 tracks of one column
+   :header-rows: 1
+
+   * - Column
+     - LANES = 2
+     - LANES = 4
+     - LANES = 8
+   * - above-row SRAMs, bank 0
+     - 836 (74%)
+     - 836 (74%)
+     - 836 (74%)
+   * - bank 1
+     - 1,006 (89%)
+     - 1,006 (89%)
+     - 1,006 (89%)
+   * - bank 2
+     - 590 (52%)
+     - 766 (68%)
+     - 1,086 (96%)
+   * - bank 3
+     - 420 (37%)
+     - 596 (53%)
+     - 916 (81%)
+   * - luma 0, luma 1
+     - 455 (40%)
+     - 455 (40%)
+     - 455 (40%)
+
+At ``LANES`` = 2 the taps are 161 nets and the horizontal phases 16, and at
+``LANES`` = 8 the taps are 641. Bank 1 is the tight column at the planned
+size. The record queue alone is 450 of its nets, and the strip of rows below
+the macros carries the overflow. Moving the R skid buffer into the ``bank01``
+channel takes the 85 R nets off bank 1 and adds the 80 write nets of banks 1
+to 3 and a few control nets, so it gains little. The taller outline of the
+Outline section widens the strip below the macros from 7.8 to about 21 um,
+which adds about 170 M6 and 270 M4 tracks. At ``LANES`` = 8 bank 2 would be close to full.
+
+Pipeline stage budget
+~~~~~~~~~~~~~~~~~~~~~
+
+The window-latency bound is 16 clock edges from the edge at which a bank SRAM
+takes the read address of the step that completes a vertical window to the
+edge at which the buffer SRAM takes the blended word. The Pipeline timing
+section gives the stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edges
+   * - bank read (end of ``T``) to bank data registered (end of ``T + 1``)
+     - 1
+   * - aligner (``T + 2``)
+     - 1
+   * - horizontal filter (``T + 3`` to ``T + 5``)
+     - 3
+   * - vertical filter (``T + 6`` to ``T + 9``)
+     - 4
+   * - blend (``T + 10`` to ``T + 12``, beat 1 one cycle after beat 0)
+     - 3
+   * - buffer write (end of ``T + 13``)
+     - 1
+   * - Total
+     - 13
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - SW
+     - Beats a step
+     - Edges
+     - Margin to 16
+   * - 2
+     - 4
+     - 2
+     - 13
+     - 3
+   * - 4
+     - 8
+     - 2
+     - 13
+     - 3
+   * - 8
+     - 8
+     - 1
+     - 13, with one extra register after the blend
+     - 3
+
+The two-beat cases end their blend of beat 1 in ``T + 12``. At ``LANES`` = 8
+the word is complete at the end of ``T + 11`` and waits one register, so the
+read and write stay five edges apart.
+
+The lookup must fit in one cycle, because the answer of cycle ``c`` is used in
+``c + 1`` and the issue in ``T`` uses the answer of ``T - 1``. Its path runs
+from the sequencer's key register through the selection of one set's four
+20-bit keys out of 64 sets (5,120 key flops), the four compares, the hit and
+allocation terms, and on to the answer register and the clock-gate enables of
+the set's state. Counted in gates: a 64-to-1 selection of about six levels,
+one or two buffer levels for the fan-out of the set bits over 80 key bits of
+each set, a 20-bit compare of four levels, two levels for hit and allocation
+and one for the set's enable. That is about 14 to 15 levels against the 10 to
+14 that fit in 889 ps at the slow corner, so the lookup is at the limit. The
+issue path is the other one to watch. It goes from the cache's ``lk_hit``
+register through the issue decision to ``rd_en`` and the bank address
+multiplexer, and for banks 0 and 3 across a macro column. Neither path has
+been timed on the real RTL yet.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+The target is 2,400 cycles for the worst 64x64 unit: a 64x64 OBMC block with
+four 16x16 neighbors above and four on the left, all unscaled. At ``LANES`` =
+4 the strips are 8 samples wide and a step takes two cycles.
+
+.. list-table:: Steps of the worst 64x64 unit at LANES = 4
+   :header-rows: 1
+
+   * - Pass
+     - Jobs
+     - Job size (w x h)
+     - Strips a job
+     - Steps a strip
+     - Steps
+   * - luma above
+     - 4
+     - 16 x 32
+     - 2
+     - 32 + 7 = 39
+     - 312
+   * - luma left
+     - 4
+     - 32 x 16
+     - 4
+     - 16 + 7 = 23
+     - 368
+   * - Cb above
+     - 4
+     - 8 x 16
+     - 1
+     - 16 + 7 = 23
+     - 92
+   * - Cb left
+     - 4
+     - 16 x 8
+     - 2
+     - 8 + 7 = 15
+     - 120
+   * - Cr above, Cr left
+     - 8
+     - as Cb
+     -
+     -
+     - 212
+   * - Total
+     -
+     -
+     -
+     -
+     - 1,104
+
+That is 1,104 x 8 = 8,832 samples of horizontal filtering and 1,104 x 2 =
+2,208 cycles of steps, which leaves 192 cycles (8%) for everything else.
+
+.. list-table:: Measured cycles per unit
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - Run
+     - Cycles
+     - Note
+   * - bench workload run, sustained (commit 868e1af)
+     - 2,237.5
+     - mean time between the ends of units 1 to 4 of six, every line resident after the first unit
+   * - sequencer unit test, LANES = 4 (commit 868e1af)
+     - 2,248
+     - 1,104 steps a unit, ideal 2,208
+   * - bench workload run, lone unit (commit 868e1af)
+     - 2,519
+     - last unit, from its first prediction beat, offered once every earlier output beat has left, to its last output beat
+   * - sequencer unit test, LANES = 2 (commit 868e1af)
+     - 4,456
+     - 2,208 steps a unit, ideal 4,416
+   * - sequencer unit test, LANES = 8 (commit 868e1af)
+     - 3,784
+     - 1,104 steps a unit
+
+The sustained figure is 29.5 cycles (1.3%) above the steps alone, and 162.5
+cycles inside the target. In the sustained case the next unit's luma rows are
+written into the buffer while the current unit's chroma passes run, so the
+sequencer never waits for its input. A lone unit does. The above pass walks
+its first strip one row every two cycles, but the writer brings a luma row of
+eight beats only every eight cycles at best, so row 31 is held about 32 x 8 =
+256 cycles after the first beat, while the strip alone would take 39 x 2 = 78
+cycles. The remaining part of the 281.5 cycles between the two figures is the
+pipeline fill and the output of the last final rows.
+
+Below four lanes the target cannot be met: the same unit needs 8,832 / 2 =
+4,416 cycles of filtering. At ``LANES`` = 8 the RTL as built gains nothing,
+because a step still takes two cycles of lookup slots and luma parity misses
+add more (3,784 cycles measured). ``LANES`` = 4 is therefore the only size
+that meets the target.
+
+Cell count
+~~~~~~~~~~
+
+The plan counted about 50,000 placed cells. The units as built synthesize to
+the counts below (each unit synthesized alone at ``LANES`` = 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Note
+   * - reference cache
+     - about 30,700
+     - 7,070 flops, of which 5,100 are tag keys (64 sets x 4 ways x 20 bits = 5,120)
+   * - interpolator
+     - about 23,000
+     -
+   * - sequencer
+     - about 15,000
+     -
+   * - mode-info scanner
+     - about 5,500
+     -
+   * - register slave
+     - about 4,500
+     -
+   * - blender
+     - about 5,500
+     -
+   * - prediction buffer
+     - not yet measured alone
+     -
+   * - Total
+     - about 84,200 plus the buffer
+     -
+
+So at ``LANES`` = 4 the block is well over 50,000 cells, and ``LANES`` below 4
+cannot meet the throughput target, so no smaller size is open. The planned size
+is corrected here to the synthesized count::
+
+    N_block = N_cache + N_interpolator + N_sequencer + N_scanner
+              + N_regs + N_blender + N_buffer + N_top
+
+where ``N_top`` holds the input skids and the reset synchronizer. The final
+figure is the cell count of the flow's synthesis report of the real RTL, which
+the Runs table records. It has no such run yet, so the figure is not yet
+measured, and the outline above rests on the unit counts.
+
+Power grid
+~~~~~~~~~~
+
+The power-grid stage builds this grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch (pair)
+     - Use
+   * - M1, M2
+     - east to west
+     - 0.018 um
+     - every row (0.27 um)
+     - rails under the cells
+   * - M5
+     - north to south
+     - 0.12 um, 0.072 um apart
+     - 5.4 um, offset 0.3 um
+     - lower mesh
+   * - M6
+     - east to west
+     - 0.288 um, 0.096 um apart
+     - 5.4 um, offset 0.513 um
+     - lower mesh
+   * - M8
+     - east to west
+     - 1.6 um, 0.4 um apart
+     - 20 um, offset 4 um
+     - top straps, joined to M5
+   * - M9
+     - north to south
+     - 1.6 um, 0.4 um apart
+     - 20 um, offset 6 um
+     - top straps and supply pins
+   * - M5 over each SRAM
+     - north to south
+     - 0.12 um, 0.072 um apart
+     - 2.16 um, offset 0.54 um
+     - reaches the SRAMs' M4 supply pins
+
+The supply enters at the M9 pins, which we take as ideal. The current is
+estimated as follows.
+
+.. list-table:: Power estimate at 1.125 GHz and 0.7 V
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - Basis
+     - Power
+   * - seven 256x128 SRAMs
+     - 2.0 mW each
+     - 14.0 mW
+   * - two 256x64 SRAMs
+     - 1.2 mW each
+     - 2.4 mW
+   * - logic
+     - 90,000 cells x 0.3 fF x 0.7\ :sup:`2` V\ :sup:`2` x 1.125 GHz
+     - 15 mW
+   * - Total
+     -
+     - 31 mW, 45 mA
+
+The logic figure takes a mean of 0.3 fF switched by each cell in each cycle
+(about 1.5 fF of pin and wire load at an activity of 0.2, clock pins
+included). It is an estimate, to be replaced by the sign-off power figure. The
+SRAM figures rest on their typical-only model.
+
+The static drop is taken along the worst path of each level of the grid. The
+sheet resistances are those of the flow's RC table for M1 to M7. That table
+has no values for M8 and M9, so we take M7's 0.40 ohm per square for them,
+which is high for the two thicker layers. The logic draws 15 mW / 0.7 V = 21
+mA from about 12,000 um\ :sup:`2` of cells, or 1.1 uA per um\ :sup:`2` of row
+at the placement density of 0.62. A 256x128 SRAM draws 2.9 mA over 1,404 um\
+:sup:`2`, or 2.0 uA per um\ :sup:`2`.
+
+.. list-table:: Static drop per rail (estimate)
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Segment
+     - Arithmetic (distributed load fed from both ends: I x R / 8)
+     - Drop
+   * - M1 and M2 rails between M5 straps
+     - 1.6 uA (5.4 x 0.27 um) x 151 ohm (5.4 um at 70 and 46 ohm/um in parallel) / 8
+     - 0.03 mV
+   * - M5 strap between M8 straps
+     - 119 uA (5.4 x 20 um) x 77 ohm (20 um of 0.12 um M5) / 8
+     - 1.1 mV
+   * - M5 to M8 via stack
+     - 119 uA x 1.4 ohm (about 20 cuts on each of V5, V6, V7)
+     - 0.2 mV
+   * - M8 strap between M9 straps
+     - 440 uA (20 x 20 um) x 5 ohm (12.5 squares) / 8
+     - 0.3 mV
+   * - Logic, total
+     -
+     - 1.6 mV
+   * - over a 256x128 SRAM: the SRAM grid's M5 straps (seven a net)
+     - 97 uA (16.72 x 20 um / 7) x 77 ohm / 8
+     - 0.9 mV
+   * - over a 256x128 SRAM: M8 strap
+     - 680 uA (16.72 x 20 um) x 5 ohm / 8
+     - 0.4 mV
+   * - SRAM, total with vias
+     -
+     - 1.4 mV
+
+The limit is 2% of 0.7 V, 14 mV on each rail, so the estimate leaves a margin
+of about eight times. It would stay inside the limit with three times the
+logic power. The placed stand-in checked only that every shape of VDD and VSS
+is connected. The drop of the real block comes from the power-grid analysis at
+sign-off.
+
+Timing of a flat block
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block is hardened flat, as one macro with no hierarchy in the layout. Flat
+timing across a hierarchy, with budgets handed between separately built
+parts, therefore does not apply. Every path between units is timed in the one
+flat run, and the only budgets are those of the ports in the constraints of
+each mode (in mode ``func``: 360 ps for the streams, 470 ps for AXI, 1,000 ps
+for AHB and 445 ps for test inputs and ``rst_n``). The internal interfaces in
+this document are timing rules for the RTL, not constraints.
+
+Verification
+------------
+
+The reference model is the executable form of the interface document's
+blending rule: AV1 sections 7.11.3.9 and 7.11.3.10 applied to the received
+prediction, with the neighbors predicted as in sections 7.11.3.3 and
+7.11.3.4. It has its own self-checks. A case generator with fixed seeds
+writes the cases (register writes, reference memory, the three input streams
+and the expected output), and the model computes every expected beat.
+
+The top-level testbench drives a case through the ports at ``LANES`` = 4 and
+checks every output beat, the register values, and that no read leaves the
+reference frames. These are its runs, with the results at commit 868e1af:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Run (seed)
+     - Covers
+     - Result
+   * - ``workload`` (1)
+     - six worst-case 64x64 units, throughput and lone-unit latency, no miss after the first unit
+     - pass, 2,237.5 and 2,519 cycles
+   * - ``sizes`` (2)
+     - all 17 OBMC block sizes, 128x128 superblocks, every filter, intra and inter neighbors
+     - pass, 8,752 beats
+   * - ``edges`` (3)
+     - windows outside each frame edge, blocks past the frame, an address plane that wraps
+     - pass, 2,792 beats
+   * - ``tiles`` (4)
+     - two tile rows and columns, then a frame on the old tile boundaries
+     - pass, 1,272 beats
+   * - ``scaled`` (5)
+     - references from 2:1 to 1:2 in each direction
+     - pass, 736 beats
+   * - ``mismatch`` (6)
+     - commands that differ from their records, small blocks with the OBMC bit, records before the first frame start
+     - fails: ``MISMATCH_COUNT`` reads 3 where the case expects 7
+   * - ``smoke`` (7)
+     - five small blocks in one frame
+     - pass, 432 beats
+   * - ``axi_stress`` (8)
+     - the ``sizes`` case with stalls, interleaved IDs, 12% error beats and stray beats
+     - pass, 1,998 error and 3 stray beats
+   * - ``reset_traffic`` (9)
+     - halt and core reset in the middle of traffic, register-slave reset
+     - pass
+   * - ``reset_min`` (10)
+     - minimum reset lengths, both resets, each alone, transfers at the reset edges
+     - pass
+   * - ``reset_sweep`` (11)
+     - a core reset at each cycle of a configuration copy
+     - pass
+   * - ``registers`` (12)
+     - register access rules, ``CFG_READY``, writes ignored while it is 1
+     - pass
+
+A failing run prints ``BENCH FAIL`` but ends the simulation with exit status
+0, so only the text of the log tells a failure.
+
+Each unit has its own test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Unit test
+     - Covers
+   * - register slave
+     - AHB-Lite access, the configuration copy, the status loop, halt, and each reset alone in every cycle of a crossing. Mutants of the RTL must make it fail
+   * - mode-info scanner
+     - neighbor lists against a frame-level model of the neighbor rules of AV1 section 7.11.3.9, with mutants as for the register slave
+   * - sequencer
+     - ``LANES`` = 2, 4 and 8, two scenarios each (eight worst-case units, and 15 units of mixed blocks), with behavioural stand-ins of the cache and buffer and the hazard assertions
+   * - reference cache
+     - ``LANES`` = 2, 4 and 8, random steps, probes and AXI traffic, as described under Reference cache protocol
+   * - interpolator and blender
+     - the two units together at ``LANES`` = 2, 4 and 8, driven cycle by cycle with 1,500 random steps from a golden model of the filters and the mask
+   * - prediction buffer
+     - eight seeds, the ``LANES`` = 8 parity schedule, resets, throughput, and injected schedule faults that the buffer's assertions must catch
+
+The two Murphi models cover the cache's line protocol and lookup pipeline, as
+described under Reference cache protocol.
+
+Not covered yet:
+
+* the top-level testbench at ``LANES`` = 2 and 8
+* gate-level simulation, and X propagation (Verilator is two-state, so the
+  unreset datapath registers are never seen as unknown)
+* scan: the chains are stitched in the layout and ``scan_out`` is driven low
+  in the RTL
+* the clock-domain crossings, other than by simulation with the two clocks
+  unrelated
+* the seven cache scenarios of the Murphi findings as directed tests
+* equivalence of the netlist with the RTL, and timing, power and drop of the
+  real RTL, which no flow run has reached yet
