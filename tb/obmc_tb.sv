@@ -30,7 +30,8 @@ module obmc_tb;
   localparam int SINK_CHECK = 1;
   localparam int SINK_DISCARD = 2;
 
-  // Inputs driven from test threads change this long after the clock edge, so no flop can take the new value at that edge
+  // Test threads drive inputs this long after the clock edge. Verilator lets a flop take a value that
+  // an initial process assigns at the flop's own edge, even with a nonblocking assignment.
   localparam real DRIVE_NS = 0.05;
 
   localparam logic [127:0] UNCOVERED_PATTERN = {8{16'h03A5}};
@@ -153,6 +154,11 @@ module obmc_tb;
   longint cycle_limit = 0;
   longint last_progress = 0;
   bit stall_watch = 1'b0;
+
+  // Core reset as the block sees it, through two flops
+  logic core_sync_first = 1'b0;
+  logic core_in_reset = 1'b0;
+  bit core_reset_seen = 1'b0;
   int stall_limit = 20000;
 
   // Traffic profile
@@ -352,7 +358,8 @@ module obmc_tb;
         "I": if (tokens.size() == 2 && parse_hex(tokens[1], 16, first)) begin
           mi_records.push_back(first[63:0]);
           if (first[63:59] == 5'd31) frame_starts++;
-          if (is_obmc_record(first[63:0])) obmc_records.push_back(mi_records.size() - 1);
+          // Records ahead of the first frame-start record are dropped by the block
+          if (frame_starts > 0 && is_obmc_record(first[63:0])) obmc_records.push_back(mi_records.size() - 1);
           good = 1'b1;
         end
         "C": if (tokens.size() == 2 && parse_hex(tokens[1], 16, first)) begin
@@ -734,7 +741,7 @@ module obmc_tb;
       unit_seen = 0;
       unit_time.delete();
     end
-    if (out_valid && out_ready) begin
+    if (core_reset_seen && out_valid && out_ready) begin
       last_progress = cycle;
       if (sink_mode == SINK_CHECK) begin
         if (out_count >= out_expected.size()) begin
@@ -756,7 +763,7 @@ module obmc_tb;
         fail($sformatf("output beat taken while no output is expected: %032h", out_data));
       end
     end
-    out_ready <= (sink_mode != SINK_OFF || chance(50)) && !chance(out_stall_pct);
+    out_ready <= core_reset_seen && (sink_mode != SINK_OFF || chance(50)) && !chance(out_stall_pct);
   end
 
   // ---------------------------------------------------------------------------
@@ -868,7 +875,7 @@ module obmc_tb;
   // AXI4 read slave
 
   bit read_busy[4] = '{default: 1'b0};
-  logic [39:0] read_address[4];
+  logic [39:0] read_address[4] = '{default: '0};
   int read_beat[4] = '{default: 0};
   longint read_due[4] = '{default: 0};
   int ar_count = 0;
@@ -893,7 +900,7 @@ module obmc_tb;
     int chosen;
 
     // Address handshake
-    if (axi_arvalid && axi_arready) begin
+    if (core_reset_seen && axi_arvalid && axi_arready) begin
       last_progress = cycle;
       if (axi_arlen !== 8'd3 || axi_arsize !== 3'd4 || axi_arburst !== 2'd1 || axi_arlock !== 1'b0) begin
         fail($sformatf("AR with len %0d, size %0d, burst %0d, lock %0d", axi_arlen, axi_arsize, axi_arburst, axi_arlock));
@@ -969,15 +976,12 @@ module obmc_tb;
     end
 
     // A stray beat goes out while no read can start, so that its ID stays free
-    axi_arready <= (axi_accept != 0) && !stray_presented && stray_request == 0 && !chance(ar_stall_pct);
+    axi_arready <= core_reset_seen && (axi_accept != 0) && !stray_presented && stray_request == 0 && !chance(ar_stall_pct);
   end
 
   // ---------------------------------------------------------------------------
   // Reset mirror and port rules
 
-  logic core_sync_first = 1'b0;
-  logic core_in_reset = 1'b0;
-  bit core_reset_seen = 1'b0;
   bit ar_waiting = 1'b0;
   logic [39:0] ar_held_address = '0;
   logic [1:0] ar_held_id = '0;
