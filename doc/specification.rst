@@ -208,24 +208,52 @@ answer, valid in cycle ``c + 1``:
      - the line is being filled, no way or fill slot is free, ``halt`` is high or an invalidation is requested: look it up again later
 
 A miss allocates the lowest way that is neither valid nor pending, else the
-first way from the set's round-robin pointer that is not pending, and moves
-the pointer past it. It needs a free fill slot (the lowest one is taken), and
-it is refused while ``halt`` or ``inv_req`` is high. The allocated way turns
-invalid and pending at once, and turns valid when the fill writes its last
-beat into its bank.
+first way from the set's round-robin pointer that is not pending, and in
+either case moves the pointer past the allocated way. It needs a free fill
+slot (the lowest one is taken), and it is refused while ``halt`` or
+``inv_req`` is high.
+
+Tag updates. Neither the lookup nor a fill write changes the tag array in its
+own cycle. Both updates are registered first, so the lookup key and ``rd_en``
+never reach the state of the 64 sets in one cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event in cycle ``c``
+     - Tag array
+   * - miss (allocation)
+     - the set, way and tag are registered and written in ``c + 1``. The way is
+       invalid and pending, with its new tag and the pointer past it, from
+       ``c + 2``
+   * - last beat of a fill written
+     - the set and way are registered and written in ``c + 1``. The line is
+       valid and no longer pending from ``c + 2``, and its fill slot is free
+       from ``c + 2``
+
+A lookup in ``c + 1`` of the set allocated in ``c`` compares against the
+registered allocation as well as the array. It sees that way as pending with
+the registered tag and the pointer already past it, so it answers none for the
+same line and allocates another way for a different one. Without this bypass
+the lookup would see the way still free and allocate it a second time. A
+lookup in the cycle after a fill's last write still sees the line as pending
+and answers none, never a miss.
 
 Fill timing. The slot waits for the address pipeline, which takes one request
 at a time through four registers (key, base and stride, row product and base
 plus column, AR register). The AR therefore goes out at least five cycles
 after the allocation, and a new request can start at most every five cycles. R
 beats pass a two-entry skid buffer, so the first fill write comes at least
-seven cycles after the allocation. A line that hit is read in the next cycle
-or the one after, so its way, even if it is allocated again in the cycle after
-the hit, still holds the old line when it is read.
+seven cycles after the lookup that allocated the line. A line that hit in
+``c`` is read in ``c + 1`` or ``c + 2``. If a lookup in ``c + 1`` allocates
+its way again, the tag array changes at the end of ``c + 2`` and the first
+fill write comes in ``c + 8`` at the earliest, so the way still holds the old
+line when it is read.
 
 Outstanding reads and stray beats. A fill is outstanding from its AR
 handshake to the handshake of its fourth beat, and its slot stays busy until
-that beat is written. Each beat is judged at its R handshake: a beat whose ID
+the cycle after that beat is written. Each beat is judged at its R handshake: a beat whose ID
 has no read outstanding is marked stray there, counted, kept so in its skid
 entry, and dropped when it leaves the skid buffer. A beat is never judged
 again later, because its ID may have been given to a new fill while it
@@ -318,8 +346,11 @@ model is the lookup, fill and bank-read path cycle by cycle. One rule firing is
 one clock, and its parameters are that cycle's lookup, bank read, AR handshake
 and offered R beat. It holds the tags with their round-robin pointers, the
 fill table, the banks, the two-entry skid buffer with ``rready`` from a flop,
+the registered allocation and completion that reach the tags one cycle late,
 and the answers of the last two cycles, which a bank read may use one at a
-time or both together.
+time or both together. Its lookup compares against the registered allocation
+as the RTL does, and its properties hold for the tags with that allocation
+applied.
 
 .. list-table:: Model sizes
    :header-rows: 1
@@ -358,16 +389,19 @@ The models check these properties:
   current frame, beat by beat, and a valid line is completely written
 * order: the beats of a fill are written in order
 * bank reads: a read after a hit returns the data of the line that hit, never
-  a half-written or replaced way, and a pending line is never a victim
+  a half-written or replaced way
+* allocation: a pending line is never a victim, counting the allocation
+  registered in the cycle before, and a line whose completion is registered is
+  still pending and completely written
 * halt: with ``halt`` set and the fills idle, the memory holds no read of the
   core
 * progress: no state is stuck, and from every state the fills can drain and a
   pending invalidation can complete
 
-Two variants must fail, and the model target checks that each fails with the
-expected error.
+Three variants must fail, and the model target checks that each fails with
+the expected error.
 
-.. list-table:: Model runs (Rumur with the model target's options on one thread, commit 868e1af)
+.. list-table:: Model runs (Rumur with the model target's options, two threads)
    :header-rows: 1
 
    * - Run
@@ -377,19 +411,23 @@ expected error.
    * - message model
      - no error
      - 196,776
-     - 10 s
+     - 7 s
    * - pipeline model
      - no error
-     - 10,218
-     - 19 s
+     - 12,467
+     - 20 s
    * - message model without the halt rule
      - fails: "stale beat taken as fill data"
-     - 13,740 to the error
+     - 20,377 to the error
      - below 1 s
    * - pipeline model, victim chosen by the pointer alone
      - fails: "a pending line is never a victim"
-     - 1,302 to the error
-     - 1 s
+     - 2,515 to the error
+     - 2 s
+   * - pipeline model, lookup blind to the registered allocation
+     - fails: "a pending line is never a victim"
+     - 2 to the error
+     - below 1 s
 
 The number of states before an error depends on the search order, so it
 changes with the thread count.
@@ -447,6 +485,10 @@ What the models found, and what we decided:
        valid line is completely written", because the beat can still wait for
        its bank
      - A line turns valid when its last beat is written
+   * - With the allocation written into the tags one cycle after the lookup,
+       a lookup of the same set in that cycle took the same way again, in the
+       second cycle of the run
+     - The lookup compares against the registered allocation and its pointer
 
 The cache unit test drives random traffic that can produce each of these
 situations (strays on idle IDs with the AR channel held, error beats,
@@ -454,7 +496,11 @@ interleaved IDs, invalidation with fills in flight, banks held by reads, and a
 core reset after halt). It does not yet drive them one by one as directed
 tests. It fails for RTL variants that judge a beat by its slot instead of its
 AR handshake, let a fill write override a read, set a line valid one beat
-early, or invalidate with fills in flight.
+early, or invalidate with fills in flight. As each allocation enters the tag
+array, it checks that the way is not pending and that no other way of the set
+holds the same tag, and it passes only if some lookup allocated in the cycle
+after an allocation of its set. An RTL variant without the bypass fails there
+and in the taps.
 
 Clocks, resets and test
 -----------------------

@@ -8,6 +8,9 @@ const
   NIDS: 2;
   NKEYS: 4;
   NBANKS: 2;
+  -- A lookup sees the allocation of the cycle before, which is not yet in
+  -- the tags
+  ALLOCATION_BYPASS: true;
 
 type
   SetIndex: scalarset(NSETS);
@@ -43,6 +46,19 @@ type
     key: KeyIndex;
   end;
 
+  -- Tag update registers, written into the tags one cycle later
+  Allocation: record
+    valid: boolean;
+    set: SetIndex;
+    way: WayIndex;
+    key: KeyIndex;
+  end;
+
+  Completion: record
+    valid: boolean;
+    fill: FillId;
+  end;
+
 var
   tags: array [SetIndex] of array [WayIndex] of Tag;
   pointer: array [SetIndex] of WayIndex;
@@ -53,6 +69,8 @@ var
   rready: boolean;
   answer: Answer;
   held: Answer;
+  allocation: Allocation;
+  completion: Completion;
 
 procedure clear_answer(var a: Answer);
 begin
@@ -71,6 +89,44 @@ begin
   undefine f.key;
   undefine f.sent;
   undefine f.written;
+end;
+
+procedure clear_allocation(var a: Allocation);
+begin
+  a.valid := false;
+  undefine a.set;
+  undefine a.way;
+  undefine a.key;
+end;
+
+procedure clear_completion(var c: Completion);
+begin
+  c.valid := false;
+  undefine c.fill;
+end;
+
+-- Line state with the registered allocation applied
+function allocated_here(s: SetIndex; w: WayIndex): boolean;
+begin
+  return allocation.valid & allocation.set = s & allocation.way = w;
+end;
+
+function line_valid(s: SetIndex; w: WayIndex): boolean;
+begin
+  return tags[s][w].valid & !allocated_here(s, w);
+end;
+
+function line_pending(s: SetIndex; w: WayIndex): boolean;
+begin
+  return tags[s][w].pending | allocated_here(s, w);
+end;
+
+function line_key(s: SetIndex; w: WayIndex): KeyIndex;
+begin
+  if allocated_here(s, w) then
+    return allocation.key;
+  end;
+  return tags[s][w].key;
 end;
 
 function bank_read(mask: 0..3; b: BankIndex): boolean;
@@ -97,6 +153,8 @@ begin
   rready := true;
   clear_answer(answer);
   clear_answer(held);
+  clear_allocation(allocation);
+  clear_completion(completion);
 end;
 
 -- One clock cycle. read_kind: 0 none, 1 the answer of the lookup one cycle
@@ -107,6 +165,10 @@ procedure cycle(lookup: boolean; var lookup_set: SetIndex; var lookup_key: KeyIn
                 ar_id: 0..NIDS; beat_id: 0..NIDS);
   var
     next_answer: Answer;
+    next_allocation: Allocation;
+    next_completion: Completion;
+    seen: array [WayIndex] of Tag;
+    seen_pointer: WayIndex;
     read_now: array [BankIndex] of boolean;
     victim: WayIndex;
     base: WayIndex;
@@ -155,12 +217,24 @@ procedure cycle(lookup: boolean; var lookup_set: SetIndex; var lookup_key: KeyIn
       end;
     end;
 
-    -- Lookup against the tag registers of this cycle
+    -- Lookup against the tags of this cycle and the allocation register
     clear_answer(next_answer);
+    clear_allocation(next_allocation);
     if lookup then
+      for w: WayIndex do
+        seen[w] := tags[lookup_set][w];
+      end;
+      seen_pointer := pointer[lookup_set];
+      if ALLOCATION_BYPASS & allocation.valid & allocation.set = lookup_set then
+        seen[allocation.way].valid := false;
+        seen[allocation.way].pending := true;
+        seen[allocation.way].key := allocation.key;
+        seen_pointer := (allocation.way + 1) % NWAYS;
+      end;
+
       found := false;
       for w: WayIndex do
-        if tags[lookup_set][w].valid & tags[lookup_set][w].key = lookup_key then
+        if seen[w].valid & seen[w].key = lookup_key then
           found := true;
           if !probe then
             next_answer.hit := true;
@@ -169,13 +243,14 @@ procedure cycle(lookup: boolean; var lookup_set: SetIndex; var lookup_key: KeyIn
             next_answer.key := lookup_key;
           end;
         end;
-        if tags[lookup_set][w].pending & tags[lookup_set][w].key = lookup_key then
+        if seen[w].pending & seen[w].key = lookup_key then
           found := true;
         end;
       end;
 
       -- Miss: lowest free slot, first invalid way, else the pointer or the
-      -- next way after it that is not pending
+      -- next way after it that is not pending. The pointer moves past the
+      -- victim in the cycle after.
       slot_free := false;
       for i: FillId do
         if !slot_free & !fills[i].busy then
@@ -186,24 +261,24 @@ procedure cycle(lookup: boolean; var lookup_set: SetIndex; var lookup_key: KeyIn
       if !found & slot_free then
         chosen := false;
         for w: WayIndex do
-          if !chosen & !tags[lookup_set][w].valid & !tags[lookup_set][w].pending then
+          if !chosen & !seen[w].valid & !seen[w].pending then
             victim := w;
             chosen := true;
           end;
         end;
-        base := pointer[lookup_set];
+        base := seen_pointer;
         for n: WayIndex do
-          if !chosen & !tags[lookup_set][(base + n) % NWAYS].pending then
+          if !chosen & !seen[(base + n) % NWAYS].pending then
             victim := (base + n) % NWAYS;
             chosen := true;
-            pointer[lookup_set] := (victim + 1) % NWAYS;
           end;
         end;
         if chosen then
-          assert !tags[lookup_set][victim].pending "a pending line is never a victim";
-          tags[lookup_set][victim].valid := false;
-          tags[lookup_set][victim].pending := true;
-          tags[lookup_set][victim].key := lookup_key;
+          assert !line_pending(lookup_set, victim) "a pending line is never a victim";
+          next_allocation.valid := true;
+          next_allocation.set := lookup_set;
+          next_allocation.way := victim;
+          next_allocation.key := lookup_key;
           fills[slot].busy := true;
           fills[slot].issued := false;
           fills[slot].set := lookup_set;
@@ -217,18 +292,17 @@ procedure cycle(lookup: boolean; var lookup_set: SetIndex; var lookup_key: KeyIn
 
     -- Fill write from the skid head into a bank that is not read
     popped := false;
+    clear_completion(next_completion);
     if skid_count > 0 then
       head := skid[0];
       bank := fills[head].written;
       if !read_now[bank] then
         popped := true;
         banks[bank][fills[head].set][fills[head].way] := fills[head].key;
-        if fills[head].written = NBANKS - 1 then
-          tags[fills[head].set][fills[head].way].valid := true;
-          tags[fills[head].set][fills[head].way].pending := false;
-          clear_fill(fills[head]);
-        else
-          fills[head].written := fills[head].written + 1;
+        fills[head].written := fills[head].written + 1;
+        if fills[head].written = NBANKS then
+          next_completion.valid := true;
+          next_completion.fill := head;
         end;
       end;
     end;
@@ -255,8 +329,24 @@ procedure cycle(lookup: boolean; var lookup_set: SetIndex; var lookup_key: KeyIn
       fills[ar_id].issued := true;
     end;
 
+    -- Tag updates registered in the cycle before
+    if allocation.valid then
+      tags[allocation.set][allocation.way].valid := false;
+      tags[allocation.set][allocation.way].pending := true;
+      tags[allocation.set][allocation.way].key := allocation.key;
+      pointer[allocation.set] := (allocation.way + 1) % NWAYS;
+    end;
+    if completion.valid then
+      head := completion.fill;
+      tags[fills[head].set][fills[head].way].valid := true;
+      tags[fills[head].set][fills[head].way].pending := false;
+      clear_fill(fills[head]);
+    end;
+
     held := answer;
     answer := next_answer;
+    allocation := next_allocation;
+    completion := next_completion;
   end;
 
 function inputs_allowed(read_kind: 0..3; read_mask: 1..3; ar_id: 0..NIDS;
@@ -301,13 +391,13 @@ endruleset;
 invariant "a busy fill owns a pending line"
   forall i: FillId do
     fills[i].busy ->
-      (tags[fills[i].set][fills[i].way].pending &
-       tags[fills[i].set][fills[i].way].key = fills[i].key)
+      (line_pending(fills[i].set, fills[i].way) &
+       line_key(fills[i].set, fills[i].way) = fills[i].key)
   end;
 
 invariant "a pending line has exactly one fill"
   forall s: SetIndex do forall w: WayIndex do
-    tags[s][w].pending ->
+    line_pending(s, w) ->
       exists i: FillId do
         fills[i].busy & fills[i].set = s & fills[i].way = w &
         forall j: FillId do
@@ -318,17 +408,26 @@ invariant "a pending line has exactly one fill"
 
 invariant "a key is held by at most one way"
   forall s: SetIndex do forall w: WayIndex do forall v: WayIndex do
-    (w != v & (tags[s][w].valid | tags[s][w].pending) &
-     (tags[s][v].valid | tags[s][v].pending)) -> tags[s][w].key != tags[s][v].key
+    (w != v & (line_valid(s, w) | line_pending(s, w)) &
+     (line_valid(s, v) | line_pending(s, v))) -> line_key(s, w) != line_key(s, v)
   end end end;
 
 invariant "a valid line is fully written"
   forall s: SetIndex do forall w: WayIndex do
-    tags[s][w].valid ->
+    line_valid(s, w) ->
       forall b: BankIndex do
-        !isundefined(banks[b][s][w]) & banks[b][s][w] = tags[s][w].key
+        !isundefined(banks[b][s][w]) & banks[b][s][w] = line_key(s, w)
       end
   end end;
+
+invariant "a completing line is pending and fully written"
+  completion.valid ->
+    (fills[completion.fill].busy &
+     line_pending(fills[completion.fill].set, fills[completion.fill].way) &
+     forall b: BankIndex do
+       !isundefined(banks[b][fills[completion.fill].set][fills[completion.fill].way]) &
+       banks[b][fills[completion.fill].set][fills[completion.fill].way] = fills[completion.fill].key
+     end);
 
 liveness "fills drain"
   forall i: FillId do !fills[i].busy end;

@@ -5,9 +5,9 @@ MODEL_LIMIT := 300
 RUMUR_FLAGS := --threads 2 --deadlock-detection stuck
 MODEL_CFLAGS := -O2 -mcx16
 
-.PHONY: model model-messages model-pipeline model-no-halt-rule model-pending-victim
+.PHONY: model model-messages model-pipeline model-no-halt-rule model-pending-victim model-no-bypass
 
-model: model-messages model-pipeline model-no-halt-rule model-pending-victim
+model: model-messages model-pipeline model-no-halt-rule model-pending-victim model-no-bypass
 	@echo "MODEL PASS"
 
 $(MODEL_DIR):
@@ -51,7 +51,13 @@ model-no-halt-rule: | $(MODEL_DIR)
 
 # Victim chosen by the pointer alone, pending or not
 model-pending-victim: | $(MODEL_DIR)
-	sed 's/if !chosen & !tags\[lookup_set\]\[(base + n) % NWAYS\]\.pending then/if !chosen then/' \
+	sed 's/if !chosen & !seen\[(base + n) % NWAYS\]\.pending then/if !chosen then/' \
 	  murphi/cache_pipeline.m > $(MODEL_DIR)/cache_pending_victim.m
 	! cmp -s murphi/cache_pipeline.m $(MODEL_DIR)/cache_pending_victim.m
 	$(call expect_failure,$(MODEL_DIR)/cache_pending_victim.m,cache_pending_victim,a pending line is never a victim)
+
+# Lookup blind to the allocation of the cycle before
+model-no-bypass: | $(MODEL_DIR)
+	sed 's/^  ALLOCATION_BYPASS: true;/  ALLOCATION_BYPASS: false;/' murphi/cache_pipeline.m > $(MODEL_DIR)/cache_no_bypass.m
+	grep -q "^  ALLOCATION_BYPASS: false;" $(MODEL_DIR)/cache_no_bypass.m
+	$(call expect_failure,$(MODEL_DIR)/cache_no_bypass.m,cache_no_bypass,a pending line is never a victim)

@@ -4,8 +4,10 @@
 // registers the answer. A miss takes a way that is not pending and a free fill
 // slot, and the slot then waits for the address pipeline to send its AR. R
 // beats pass a two-entry skid buffer and write one bank each, in cycles where
-// the sequencer does not read that bank. A line turns valid when its last beat
-// is written. The aligner after the banks delivers the taps.
+// the sequencer does not read that bank. Tag updates are registered first and
+// reach the tag array one cycle later: an allocation in the cycle after its
+// lookup, a line turning valid in the cycle after its last beat is written.
+// The aligner after the banks delivers the taps.
 module obmc_refcache #(
   parameter int LANES = 4,
   localparam int SW = (LANES >= 4) ? 8 : 4
@@ -91,10 +93,22 @@ module obmc_refcache #(
   logic [25:0] fill_key [4];
   logic [1:0] fill_way [4];
 
+  // Allocation on its way into the tag array
+  logic allocated;
+  logic [5:0] allocated_set;
+  logic [1:0] allocated_way;
+  logic [19:0] allocated_tag;
+
   // Lookup, cycle c
   logic [5:0] lookup_set;
   logic [19:0] lookup_tag;
   logic [3:0] match;
+  logic same_set;
+  logic same_tag;
+  logic [3:0] allocated_ways;
+  logic [3:0] set_valid;
+  logic [3:0] set_pending;
+  logic [3:0] present_match;
   logic [3:0] hit_ways;
   logic [3:0] present_ways;
   logic [3:0] free_ways;
@@ -114,10 +128,25 @@ module obmc_refcache #(
     end
   end
 
-  assign hit_ways = match & tag_valid[lookup_set];
-  assign present_ways = match & (tag_valid[lookup_set] | tag_pending[lookup_set]);
-  assign free_ways = ~tag_valid[lookup_set] & ~tag_pending[lookup_set];
-  assign open_ways = ~tag_pending[lookup_set];
+  // The allocation of the previous cycle is not in the array yet. A lookup
+  // of its set sees that way as pending with the registered tag, and the
+  // pointer already past it, so the line is never allocated twice.
+  assign same_set = allocated & (allocated_set == lookup_set);
+  assign same_tag = allocated_tag == lookup_tag;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      allocated_ways[w] = same_set & (allocated_way == 2'(w));
+      present_match[w] = allocated_ways[w] ? same_tag : match[w];
+    end
+  end
+
+  assign set_valid = tag_valid[lookup_set] & ~allocated_ways;
+  assign set_pending = tag_pending[lookup_set] | allocated_ways;
+  assign hit_ways = match & set_valid;
+  assign present_ways = present_match & (set_valid | set_pending);
+  assign free_ways = ~set_valid & ~set_pending;
+  assign open_ways = ~set_pending;
   assign lookup_hit = lk_valid & (|hit_ways);
 
   always_comb begin
@@ -133,7 +162,7 @@ module obmc_refcache #(
   always_comb begin
     logic [1:0] start_way;
     logic [1:0] candidate;
-    start_way = tag_pointer[lookup_set];
+    start_way = same_set ? allocated_way + 2'd1 : tag_pointer[lookup_set];
     victim = start_way;
     for (int n = 3; n >= 0; n--) begin
       candidate = start_way + 2'(n);
@@ -173,6 +202,20 @@ module obmc_refcache #(
     lk_way <= lookup_hit ? hit_way : victim;
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      allocated <= 1'b0;
+    end else begin
+      allocated <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    allocated_set <= lookup_set;
+    allocated_way <= victim;
+    allocated_tag <= lookup_tag;
+  end
+
   // Skid buffer head and fill write
   logic [1:0] skid_valid;
   logic [1:0] skid_drop;
@@ -189,6 +232,10 @@ module obmc_refcache #(
   logic complete;
   logic [5:0] complete_set;
   logic [1:0] complete_way;
+  logic completed;
+  logic [5:0] completed_set;
+  logic [1:0] completed_way;
+  logic [1:0] completed_slot;
   logic [7:0] fill_address;
   logic [3:0] fill_write;
 
@@ -207,6 +254,22 @@ module obmc_refcache #(
     for (int b = 0; b < 4; b++) begin
       fill_write[b] = head_write & (head_bank == 2'(b));
     end
+  end
+
+  // The line stays pending for one more cycle after its last write, and a
+  // lookup in that cycle answers none, never a miss.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      completed <= 1'b0;
+    end else begin
+      completed <= complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    completed_set <= complete_set;
+    completed_way <= complete_way;
+    completed_slot <= head_id;
   end
 
   // Frame-start invalidation, once no fill is left
@@ -230,18 +293,18 @@ module obmc_refcache #(
     logic [3:0] valid_next;
     logic [3:0] pending_next;
 
-    assign allocate_here = allocate & (lookup_set == 6'(s));
-    assign complete_here = complete & (complete_set == 6'(s));
+    assign allocate_here = allocated & (allocated_set == 6'(s));
+    assign complete_here = completed & (completed_set == 6'(s));
 
     always_comb begin
       valid_next = tag_valid[s];
       pending_next = tag_pending[s];
       for (int w = 0; w < 4; w++) begin
-        if (allocate_here && victim == 2'(w)) begin
+        if (allocate_here && allocated_way == 2'(w)) begin
           valid_next[w] = 1'b0;
           pending_next[w] = 1'b1;
         end
-        if (complete_here && complete_way == 2'(w)) begin
+        if (complete_here && completed_way == 2'(w)) begin
           valid_next[w] = 1'b1;
           pending_next[w] = 1'b0;
         end
@@ -271,7 +334,7 @@ module obmc_refcache #(
         valid <= valid_next;
         pending <= pending_next;
         if (allocate_here) begin
-          pointer <= victim + 2'd1;
+          pointer <= allocated_way + 2'd1;
         end
       end
     end
@@ -285,7 +348,7 @@ module obmc_refcache #(
 
       obmc_clock_gate u_key_gate (
         .clk(clk),
-        .enable(allocate_here & (victim == 2'(w))),
+        .enable(allocate_here & (allocated_way == 2'(w))),
         .test_enable(test_enable),
         .gated_clk(key_clk)
       );
@@ -293,7 +356,7 @@ module obmc_refcache #(
       logic [19:0] key;
 
       always_ff @(posedge key_clk) begin
-        key <= lookup_tag;
+        key <= allocated_tag;
       end
 
       assign tag_key[s][w] = key;
@@ -372,7 +435,7 @@ module obmc_refcache #(
         if (allocate_here) begin
           fill_busy[i] <= 1'b1;
           fill_waiting[i] <= 1'b1;
-        end else if (complete && head_id == 2'(i)) begin
+        end else if (completed && completed_slot == 2'(i)) begin
           fill_busy[i] <= 1'b0;
         end
         if (start && start_id == 2'(i)) begin
@@ -518,8 +581,8 @@ module obmc_refcache #(
     if (allocate) begin
       busy_next[slot] = 1'b1;
     end
-    if (complete) begin
-      busy_next[head_id] = 1'b0;
+    if (completed) begin
+      busy_next[completed_slot] = 1'b0;
     end
   end
 

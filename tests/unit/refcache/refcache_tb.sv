@@ -164,6 +164,9 @@ module refcache_tb;
   int ar_seen = 0;
   int error_beats = 0;
   int stray_beats = 0;
+  int ar_before_reset = 0;
+  int error_before_reset = 0;
+  int stray_before_reset = 0;
   int beats_taken = 0;
   bit allow_stray = 1'b1;
   int rready_low_cycles = 0;
@@ -478,6 +481,31 @@ module refcache_tb;
     end
   end
 
+  // Allocations as they enter the tag array: never a pending way, never a
+  // tag already held by another way of the set
+  int lookups_behind_allocation = 0;
+  int allocations_behind_allocation = 0;
+
+  always @(posedge clk) begin
+    if (!reset && dut.allocated) begin
+      if (dut.tag_pending[dut.allocated_set][dut.allocated_way]) begin
+        fail($sformatf("set %0d way %0d allocated while pending", dut.allocated_set, dut.allocated_way));
+      end
+      for (int w = 0; w < 4; w++) begin
+        if (w != int'(dut.allocated_way) && (dut.tag_valid[dut.allocated_set][w] || dut.tag_pending[dut.allocated_set][w]) &&
+            dut.tag_key[dut.allocated_set][w] == dut.allocated_tag) begin
+          fail($sformatf("set %0d: tag allocated in way %0d is already in way %0d", dut.allocated_set, dut.allocated_way, w));
+        end
+      end
+    end
+    if (!reset && lk_valid && dut.same_set) begin
+      lookups_behind_allocation++;
+      if (dut.allocate) begin
+        allocations_behind_allocation++;
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (!reset && axi_rvalid && !axi_rready) begin
       rready_low_cycles++;
@@ -536,6 +564,9 @@ module refcache_tb;
     if (miss_count != 0 || stray_count != 0 || axi_error_count != 0 || axi_rready || axi_arvalid) begin
       fail("core reset");
     end
+    ar_before_reset += ar_seen;
+    error_before_reset += error_beats;
+    stray_before_reset += stray_beats;
     ar_seen = 0;
     error_beats = 0;
     stray_beats = 0;
@@ -597,10 +628,16 @@ module refcache_tb;
     if (stray_count != 32'(stray_beats) || stray != (stray_beats > 0)) begin
       fail($sformatf("stray_count %0d, stray beats %0d", stray_count, stray_beats));
     end
+    ar_seen += ar_before_reset;
+    error_beats += error_before_reset;
+    stray_beats += stray_before_reset;
     $display("LANES %0d: %0d steps, %0d retries, %0d probes, %0d ARs, %0d beats, %0d error beats, %0d stray beats, %0d cycles with rready low, %0d frame starts, %0d core resets",
              LANES, steps_done, retries, probes, ar_seen, beats_taken, error_beats, stray_beats, rready_low_cycles, frames, resets);
     $display("%0d cycles with a dropped beat waiting on an allocated ID", stray_behind_fill);
-    if (errors == 0 && steps_done >= STEPS && ar_seen > 100 && stray_beats > 0 && error_beats > 0 && rready_low_cycles > 0 && frames > 0 && resets > 0) begin
+    $display("%0d lookups of a set allocated in the cycle before, %0d of them allocating", lookups_behind_allocation,
+             allocations_behind_allocation);
+    if (errors == 0 && steps_done >= STEPS && ar_seen > 100 && stray_beats > 0 && error_beats > 0 && rready_low_cycles > 0 && frames > 0 && resets > 0 &&
+        allocations_behind_allocation > 0) begin
       $display("UNIT PASS");
     end else begin
       $display("UNIT FAIL (%0d errors)", errors);
