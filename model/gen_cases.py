@@ -907,9 +907,122 @@ def case_mismatch():
     return builder
 
 
+def cache_reads(jobs, ways=4):
+    """Line reads of the jobs under the replacement rule of the reference cache.
+
+    Each job must read one line column, so a step looks up one line. Returns
+    the reads of every line and the allocations of every set.
+    """
+    tags = {}
+    pointers = {}
+    reads = {}
+    allocations = {}
+    previous = None
+    for job in jobs:
+        x_first, x_last, y_first, y_last = window(job)
+        column = om.clip3(0, job.last_x, x_first) // 32
+        if om.clip3(0, job.last_x, x_last) // 32 != column or job.width > 8:
+            raise SystemExit("thrash: a job reads more than one line column")
+        for y in range(y_first, y_last + 1):
+            row = om.clip3(0, job.last_y, y)
+            line = (job.ref, job.plane, row, column)
+            where = (row & 15, column & 3)
+            # The first lookup of a job goes out while the last line of the
+            # job before may still be filling, so the two must not share a
+            # set, or the victim would depend on fill timing.
+            if y == y_first and previous is not None and previous[0] == where and previous[1] != line:
+                raise SystemExit("thrash: a job starts in the set where the job before ends")
+            held = tags.setdefault(where, [None] * ways)
+            if line not in held:
+                if None in held:
+                    victim = held.index(None)
+                else:
+                    victim = pointers.get(where, 0)
+                held[victim] = line
+                pointers[where] = (victim + 1) % ways
+                reads[line] = reads.get(line, 0) + 1
+                allocations[where] = allocations.get(where, 0) + 1
+            previous = (where, line)
+    return reads, allocations
+
+
+def case_thrash():
+    builder = CaseBuilder("thrash", "8x8 OBMC blocks with one neighbor above, whose windows cycle every "
+                          "cache set through all four ways.", 108, dirty=True)
+    rng = builder.rng
+    images = [Image(rng, 256, 256, True) for _ in range(2)]
+    memory = MemoryMap(rng, 0x5C00000000)
+    for image in images:
+        memory.place(image)
+    plan = FramePlan(256, 256, 12)
+    plan.refs = {ref: images[ref % 2] for ref in range(1, 8)}
+    plan.build(rng, Policy(forced=lambda row, col, size: NONE if size == om.BLOCK_8X8 else SPLIT))
+
+    # OBMC blocks on odd block rows and even block columns, intra blocks to
+    # their left, and the blocks above them carry the windows
+    for block in plan.blocks:
+        block_row, block_col = block.row // 2, block.col // 2
+        if block_col % 2 == 1:
+            block.ref = 0
+            block.noise = rng.getrandbits(64)
+        else:
+            block.ref = rng.randrange(1, 8)
+            block.filter_x = rng.randrange(4)
+            block.filter_y = rng.randrange(4)
+            block.mv_row = rng.randint(-64, 64)
+            block.mv_col = rng.randint(-64, 64)
+    blended = [b for b in plan.blocks if (b.row // 2) % 2 == 1 and (b.col // 2) % 2 == 0]
+
+    # A few blocks of the top row have no neighbor at all and pass unchanged
+    for block in [b for b in plan.blocks if b.row == 0 and (b.col // 2) % 2 == 0][:4]:
+        block.obmc = True
+
+    # A stream keeps to 11 row classes of one line column class. Each round
+    # brings two new windows and reads the two of the round before again, so
+    # four lines are live in every set and any other victim order reads one
+    # of them twice. Streams at row offsets 0 and 8 cover all 16 row classes.
+    schedule = []
+    for column_class in range(4):
+        for offset, line_block in ((0, 0), (8, 1)):
+            pool = [(image, j) for image in range(2) for j in range(16)
+                    if 0 <= 16 * j + offset - 3 and 16 * j + offset + 7 < 256]
+            rng.shuffle(pool)
+            windows = []
+            for image, j in pool[:16]:
+                ref = rng.choice([r for r in range(1, 8) if r % 2 == image])
+                windows.append((ref, 32 * (4 * line_block + column_class), 16 * j + offset))
+            schedule += windows[0:2]
+            for k in range(2, 16, 2):
+                schedule += windows[k:k + 2] + windows[k - 2:k]
+    if len(schedule) > len(blended):
+        raise SystemExit("thrash: %d windows for %d blocks" % (len(schedule), len(blended)))
+
+    for block, (ref, line_x, top) in zip(blended, schedule):
+        block.obmc = True
+        above = plan.grid[(block.row - 1, block.col)]
+        above.ref = ref
+        above.filter_x = rng.randrange(4)
+        above.filter_y = rng.randrange(4)
+        target_x = line_x + 3 + rng.randrange(18)
+        above.mv_col = (target_x - block.col * 4) * 8 + rng.randrange(8)
+        above.mv_row = (top - block.row * 4) * 8 + rng.randrange(8)
+    builder.add_frame(plan, reserved_kinds=2)
+    builder.run()
+
+    reads, allocations = cache_reads(builder.result.model.jobs)
+    if max(reads.values()) != 1 or len(allocations) != 64 or min(allocations.values()) < 8:
+        raise SystemExit("thrash: a line is read twice, or a set sees fewer than 8 allocations")
+    builder.write()
+    summary(builder)
+    print("  %d lines, each read once, %d to %d allocations a set" % (
+        len(reads), min(allocations.values()), max(allocations.values())))
+    return builder
+
+
 def main():
     os.makedirs(CASE_DIR, exist_ok=True)
-    for case in (case_smoke, case_workload, case_sizes, case_edges, case_tiles, case_scaled, case_mismatch):
+    for case in (case_smoke, case_workload, case_sizes, case_edges, case_tiles, case_scaled, case_mismatch,
+                 case_thrash):
         case()
 
 

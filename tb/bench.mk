@@ -16,7 +16,7 @@ BENCH_RUNS := \
 	test=edges,seed=3 \
 	test=tiles,seed=4 \
 	test=scaled,seed=5 \
-	test=mismatch,seed=6 \
+	test=mismatch,seed=6,then=thrash \
 	test=smoke,seed=7 \
 	test=axi_stress,seed=8 \
 	test=reset_traffic,seed=9 \

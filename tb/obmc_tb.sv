@@ -888,6 +888,10 @@ module obmc_tb;
   int uncovered_reads = 0;
   bit halted_seen = 1'b0;
 
+  // Lines of a case that fits the cache in its own order are read once each
+  bit lines_once = 1'b0;
+  bit line_read[logic [39:0]];
+
   function automatic int reads_outstanding();
     int count;
     count = 0;
@@ -916,6 +920,13 @@ module obmc_tb;
       if (axi_check_address && !address_legal(axi_araddr)) begin
         fail($sformatf("AR address %010h (ID %0d) lies outside every reference frame of the configuration",
                        axi_araddr, axi_arid));
+      end
+      if (lines_once) begin
+        if (line_read.exists(axi_araddr)) begin
+          fail($sformatf("line %010h read a second time, although the round-robin order keeps it until its last use",
+                         axi_araddr));
+        end
+        line_read[axi_araddr] = 1'b1;
       end
       read_busy[axi_arid] = 1'b1;
       read_address[axi_arid] = axi_araddr;
@@ -1227,6 +1238,29 @@ module obmc_tb;
     finish_case("axi stress");
     if (beat_errors == 0 || beat_strays == 0) fail("the run injected no error response or no stray beat");
     poll_register(REG_STATUS, 32'h0000_000A, 32'h0000_000A, 10, "STATUS.axi_error and STATUS.stray");
+  endtask
+
+  // Every cache set cycled through its four ways, after a fresh power-up
+  task automatic test_thrash();
+    profile_stress();
+    load_case("thrash");
+    cycle_limit = cycle + 200000 + 60 * longint'(out_expected.size());
+    power_up();
+    ar_count = 0;
+    beat_errors = 0;
+    beat_strays = 0;
+    blocks_expected = 0;
+    mismatches_expected = 0;
+    region_base.delete();
+    region_stride.delete();
+    region_rows.delete();
+    region_lines.delete();
+    attr_allowed.delete();
+    line_read.delete();
+    lines_once = 1'b1;
+    start_case(1'b0);
+    finish_case("thrash");
+    lines_once = 1'b0;
   endtask
 
   // Random traffic into a block whose set is random, with no read let through
@@ -1657,6 +1691,7 @@ module obmc_tb;
   // ---------------------------------------------------------------------------
 
   initial begin : main
+    string then_name;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case_file=%s", case_file));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -1669,8 +1704,20 @@ module obmc_tb;
       "reset_min": test_reset_min();
       "reset_sweep": test_reset_sweep();
       "registers": test_registers();
+      "thrash": test_thrash();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // A second test in the same run, to keep the number of runs down
+    if ($value$plusargs("then=%s", then_name)) begin
+      case (then_name)
+        "thrash": begin
+          test_name = then_name;
+          test_thrash();
+        end
+        default: fail($sformatf("unknown test %s after %s", then_name, test_name));
+      endcase
+    end
     if (uncovered_reads > 0) $display("note: %0d reads of words that no M line covers", uncovered_reads);
     if (!failed) begin
       $display("BENCH PASS");
