@@ -12,9 +12,12 @@ set top [$box yMax]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer M4] [expr {$x - 120}] [expr {$top - 24}] [expr {$x + 120}] $top
 
-# The chroma buffer turned to face east
+# The chroma buffer turned to face east, found by its pattern in the plan
+foreach column $macro_plan {
+    if {[lindex $column 1] eq "chroma"} { set chroma [lindex $column 2] }
+}
 foreach inst [$block getInsts] {
-    if {[string match *chroma* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] && [name_matches $chroma [$inst getName]]} {
         $inst setPlacementStatus PLACED
         $inst setOrient MY
         $inst setPlacementStatus FIRM

@@ -1,0 +1,129 @@
+# Flow settings for obmc, by stage
+
+# Design
+set design obmc
+set rtl_files [concat rtl/obmc_pkg.sv [lsort [lsearch -all -inline -not [glob rtl/*.sv] rtl/obmc_pkg.sv]]]
+if {[info exists ::env(RTL_FILES)] && $::env(RTL_FILES) ne ""} { set rtl_files $::env(RTL_FILES) }
+set build_dir build/obmc
+set report_dir build/flow/reports
+set threads 8
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set vt_tags {R L SL}
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach tag $vt_tags { lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef }
+set macro_lefs {}
+set macro_libs {}
+foreach macro $macro_masters {
+    lappend macro_lefs $platform/lef/$macro.lef
+    lappend macro_libs $lib_dir/$macro.lib
+}
+
+# Slow corner Liberty: combinational cells of every Vt, flops of one
+proc vt_libs {tag corner} {
+    global lib_dir
+    set vt [expr {$tag eq "SL" ? "SLVT" : "${tag}VT"}]
+    set files {}
+    foreach family {AO INVBUF OA SIMPLE} {
+        lappend files {*}[glob $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_2*.lib*]
+    }
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    return $files
+}
+set logic_libs_ss {}
+foreach tag $vt_tags { lappend logic_libs_ss {*}[vt_libs $tag SS] }
+set flop_lib_ss $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+# Synthesis
+set clock_period_ps 889
+# DFFHQx4 has no scan twin, and SDF and ICG cells are placed by the flow, never by ABC.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFLQN* DFFASRHQNx1*}
+set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+
+# Floorplan
+set site asap7sc7p5t
+set row_height 0.27
+set target_utilization 0.54
+set aspect_ratio 4.0
+# Frozen outline in um. It was sized from the synthesized cells (12,773 um2) and macros (11,236 um2)
+# at 54% on a 4:1 strip. Empty lists let the floorplan size it again and print the numbers to freeze.
+set die_size {424.152 109.080}
+set core_size {421.848 106.920}
+set core_margin 1.08
+set macro_halo 1.08
+set min_row_width 14.0
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Macro columns, west to east. Logic regions share the width that macros and channels leave, by weight.
+# A macro is found by name, and a bar separates alternative patterns.
+set macro_plan {
+    {logic interface 2}
+    {logic scanner 1}
+    {stack above {*g_bank*0*u_above.u_ram|*u_above*0*u_ram *g_bank*1*u_above.u_ram|*u_above*1*u_ram} R0}
+        {macro bank0 {*g_bank*0*u_bank.u_ram} MY}
+    {channel bank01 16.2}
+    {macro bank1 {*g_bank*1*u_bank.u_ram} MY}
+    {logic sequencer 3}
+    {macro bank2 {*g_bank*2*u_bank.u_ram} R0}
+    {channel bank23 16.2}
+    {macro bank3 {*g_bank*3*u_bank.u_ram} R0}
+    {logic filters 3}
+    {macro luma0 {*g_sram*0*u_sram.u_ram|*luma*0*u_ram} R0}
+    {channel luma01 1.08}
+    {macro luma1 {*g_sram*1*u_sram.u_ram|*luma*1*u_ram} MY}
+    {channel out 21.6}
+    {macro chroma {*g_sram*2*u_sram.u_ram|*chroma*u_ram} R0}
+}
+
+# Pins: south and north on M5 and M7, west on M4 and M6, on a shared 96 nm slot grid
+set pin_slot 0.096
+set pin_offset 0.012
+set pin_layers_vertical {M7 M5}
+set pin_layers_horizontal {M6 M4}
+set pin_groups {
+    {south {cmd_valid cmd_ready cmd_data* mi_valid mi_ready mi_data*} 40.0 170.0}
+    {south {clk rst_n} center 2.0}
+    {south {pred_valid pred_ready pred_data*} east 135.0}
+    {north {out_valid out_ready out_data*} channel:out 0.0}
+    {west {axi_*} 2.0 48.0}
+    {west {hclk hresetn ahb_*} 50.0 74.0}
+    {west {scan_en test_mode scan_in* scan_out*} 76.0 88.0}
+}
+
+# Power grid
+set pdn_rail_width 0.018
+set pdn_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set pdn_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set pdn_m8 {-width 1.6 -spacing 0.4 -pitch 20.0 -offset 4.0}
+set pdn_m9 {-width 1.6 -spacing 0.4 -pitch 20.0 -offset 6.0}
+set pdn_macro_m5 {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54}
+# Via arrays: pdngen's default cut spacing breaks the deck between M6 and M7 and between M8 and M9.
+set pdn_cut_pitch_m6_m7 0.078
+set pdn_cut_pitch_m8_m9 0.114
+
+# Scan
+set scan_chains_clk 15
+set scan_chain_hclk 15
+set sync_first_stage {*first_stage*}
+
+# Placement
+set place_density 0.62
+set max_utilization 0.62
+# Setup repair at placement covers every violating endpoint, not only the worst.
+set repair_tns_percent 100
+set min_routing_layer M2
+set max_routing_layer M7
+
+proc name_matches {patterns name} {
+    foreach pattern [split $patterns |] {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}

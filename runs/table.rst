@@ -1,0 +1,72 @@
+Runs
+====
+
+Slack is at the slow corner in mode ``func``, with 5% derates and ideal clocks
+before the tree. Hold before the tree is not a target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001
+     - stand-in, 13,633 cells
+     - detailed placement
+     - -203.3
+     - -5,583.9
+     - -15.3
+     - not routed
+     - not run
+     - 13,510 (40.0% of the core)
+   * - 002
+     - stand-in
+     - early sign-off, PARTIAL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 003
+     - real RTL, 93,683 cells
+     - synthesis, slew repair only
+     - 0.0 (no wires)
+     - 0.0
+     - 
+     - not placed
+     - not run
+     - 23,780 (cells and macros)
+   * - 004
+     - real RTL, 93,683 cells
+     - global placement and setup repair
+     - -105.2
+     - -62,436.6
+     - 
+     - not routed
+     - not run
+     - 26,059 (57.8% of the core)
+   * - 004
+     - real RTL with registered tag updates, 95,369 cells
+     - detailed placement, band scan chains
+     - -106.1
+     - -2,753.9
+     - 9.4
+     - not routed
+     - not run
+     - 26,078 (57.8% of the core)
+   * - 005
+     - real RTL with registered tag updates
+     - early sign-off, PARTIAL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
