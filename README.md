@@ -4,27 +4,55 @@
 left pass) to every block that the bitstream marks for it, between the inter
 predictor and reconstruction of one decoder pipe. It keeps the neighbors' mode
 info itself, fetches their reference samples over an AXI4 read master into a
-four-bank cache, filters them with a separable eight-tap interpolator and
-blends them into the held prediction. It is hardened as one flat ASAP7 macro
-at 1.125 GHz with nine SRAMs. Both pipes of the decoder use the same macro.
+four-bank cache, filters them with a separable eight-tap interpolator at four
+lanes, and blends them into the held prediction. It is hardened as one flat
+ASAP7 macro at 1.125 GHz with nine SRAMs. Both pipes of the decoder use the
+same macro.
 
-Layout: not yet drawn.
+<img src="runs/placed.png" width="640" alt="placed obmc: nine SRAM columns along the north edge">
+
+Placed block (run 004): 421.8 x 106.9 um core, SRAM columns along the north
+edge, the register slave and scanner at the west end, the buffer SRAMs at the
+east end.
 
 ## Targets
 
+Figures are from commit 8a9fc6d unless a row says otherwise.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup and hold in every mode | 889 ps | open | |
-| Sustained 64x64 unit, both passes | 2,400 cycles | open | |
-| Window read to blended write | 16 cycles | 13 by design | |
-| Tag lookup and hit decision | 1 cycle | 1 by design | |
-| SLVT cells after recovery | at most 32% | open | |
-| RVT cells after recovery | at least 35% | open | |
-| Static IR drop per rail | 2% | open | |
+| Sustained 64x64 unit, both passes | 2,400 cycles | 2,236.5 | bench workload run, build/survivors/signoff2 (runs/006) |
+| Lone 64x64 unit (reported, no limit) | | 2,518 cycles | same run |
+| Window read to blended write | 16 cycles | 13 edges, by the pipeline contract | not yet shown by an assertion or proof |
+| Tag lookup and hit decision | 1 cycle | 1, registered answer | unit test of the cache; not yet timed on the routed block |
+| Setup at SS in mode func | 0 ps | -106.1 ps at placement, no clock tree | runs/004, runs/005 |
+| Setup at SS in mode shift | 0 ps | +622.9 ps at placement | runs/005 |
+| Hold, every mode and corner | 0 ps | not built (no clock tree) | |
+| SLVT cells after recovery | at most 32% | not built | |
+| RVT cells after recovery | at least 35% | not built | |
+| Static IR drop per rail | 2% | not run (estimate in the specification: under 0.3%) | |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | runs/006 |
+| Coverage | 90% lines and branches | 99.36%, 98.94% | runs/006 |
 
 ## Status
 
-Nothing is signed off yet. The open items are listed in `signoff/pending`.
+Nothing is signed off. The block is placed on its designed floorplan at
+889 ps, with scan stitched, and stops there. What is closed: the
+specification, interface and design review; the reference model and cases;
+the RTL of every unit at full size (93,683 cells at synthesis, 98,673 placed);
+the self-checking bench with all twelve runs passing; mutants and coverage;
+the two Murphi models of the cache; constraints by mode, which the early
+sign-off passes in both modes; the flow through detailed placement and the
+floorplan check in CI.
+
+What is open: placed setup in func misses by 106 ps on the cache's fill table
+(runs/005); the clock tree, routing, GDS and every layout, timing and deck
+check of a whole sign-off run (each listed in `signoff/pending`); the window
+latency and one-cycle lookup shown by an assertion or proof; the leakage
+recovery ECO. The planned size of about 50,000 cells was low: the block as
+specified needs about 94,000 at four lanes, and fewer lanes cannot meet the
+throughput target (doc/specification.rst, Cell count). `LANES` = 8 works but
+is slower than 4 as built (3,773.5 cycles per unit).
 
 ## Layout of the repository
 
@@ -32,26 +60,30 @@ Nothing is signed off yet. The open items are listed in `signoff/pending`.
 |---|---|
 | `doc/` | specification, interface, design review |
 | `rtl/` | SystemVerilog of the block, one module per file |
-| `tb/` | self-checking top-level testbench and simulation models of kit cells |
+| `tb/` | self-checking top-level testbench, simulation models of kit cells, mutant notes |
 | `model/` | bit-exact reference model and the case generator |
-| `tests/` | generated cases, unit tests |
+| `tests/` | generated cases, unit tests of each unit |
 | `murphi/` | models of the reference cache protocol and pipeline |
 | `constraints/` | SDC by mode |
 | `flow/` | synthesis, floorplan, power grid, scan and placement scripts |
+| `scripts/` | the floorplan and scan check |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and the placement picture |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off,
 with OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog and
 KLayout, and the ASAP7 platform of the OpenROAD flow scripts. `make model`
-also needs `rumur`.
+also needs `rumur` (Debian package).
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, the flow through global placement, the early sign-off and the floorplan check |
-| `make model` | the Murphi models |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks beside the flow through detailed placement, then the early sign-off and the floorplan check (about 26 minutes from a clean checkout) |
+| `make model` | the Murphi models, with the configurations that must fail |
+| `make bench` | the twelve bench runs outside sign-off |
 | `make bench-lanes` | short bench runs at `LANES` = 2 and 8 |
+| `make unit-refcache`, `unit-sequencer`, `unit-datapath`, `unit-front`, `unit-predbuf` | unit tests |
+| `python3 model/gen_cases.py` | regenerates the cases in tests/cases |
