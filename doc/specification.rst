@@ -211,11 +211,14 @@ A miss allocates the lowest way that is neither valid nor pending, else the
 first way from the set's round-robin pointer that is not pending, and in
 either case moves the pointer past the allocated way. It needs a free fill
 slot (the lowest one is taken), and it is refused while ``halt`` or
-``inv_req`` is high.
+``inv_req`` is high. The slot is chosen from registered state: a slot is free
+when it is not busy in the fill table and not held by the registered
+allocation of the cycle before.
 
-Tag updates. Neither the lookup nor a fill write changes the tag array in its
-own cycle. Both updates are registered first, so the lookup key and ``rd_en``
-never reach the state of the 64 sets in one cycle:
+Tag updates. Neither the lookup nor a fill write changes the tag array or the
+fill table in its own cycle. Both updates are registered first, so the lookup
+key and ``rd_en`` never reach the state of the 64 sets or of the fill slots in
+one cycle:
 
 .. list-table::
    :header-rows: 1
@@ -224,9 +227,9 @@ never reach the state of the 64 sets in one cycle:
    * - Event in cycle ``c``
      - Tag array
    * - miss (allocation)
-     - the set, way and tag are registered and written in ``c + 1``. The way is
-       invalid and pending, with its new tag and the pointer past it, from
-       ``c + 2``
+     - the set, way, tag and fill slot are registered and written in ``c + 1``.
+       The way is invalid and pending, with its new tag and the pointer past
+       it, and the slot is busy and waits for its AR, from ``c + 2``
    * - last beat of a fill written
      - the set and way are registered and written in ``c + 1``. The line is
        valid and no longer pending from ``c + 2``, and its fill slot is free
@@ -242,14 +245,14 @@ and answers none, never a miss.
 
 Fill timing. The slot waits for the address pipeline, which takes one request
 at a time through four registers (key, base and stride, row product and base
-plus column, AR register). The AR therefore goes out at least five cycles
-after the allocation, and a new request can start at most every five cycles. R
-beats pass a two-entry skid buffer, so the first fill write comes at least
-seven cycles after the lookup that allocated the line. A line that hit in
-``c`` is read in ``c + 1`` or ``c + 2``. If a lookup in ``c + 1`` allocates
-its way again, the tag array changes at the end of ``c + 2`` and the first
-fill write comes in ``c + 8`` at the earliest, so the way still holds the old
-line when it is read.
+plus column, AR register). The AR therefore goes out at least six cycles
+after the lookup that allocated the line, and a new request can start at most
+every five cycles. R beats pass a two-entry skid buffer, so the first fill
+write comes at least eight cycles after that lookup. A line that hit in ``c``
+is read in ``c + 1`` or ``c + 2``. If a lookup in ``c + 1`` allocates its way
+again, the tag array changes at the end of ``c + 2`` and the first fill write
+comes in ``c + 9`` at the earliest, so the way still holds the old line when
+it is read.
 
 Outstanding reads and stray beats. A fill is outstanding from its AR
 handshake to the handshake of its fourth beat, and its slot stays busy until
@@ -264,7 +267,12 @@ Bank read. In the issue cycle the sequencer drives ``rd_en[3:0]`` and
 decision, its own registered way of line A and the cache's registered
 ``lk_way`` of line B. A fill write takes a bank only in a cycle in which
 ``rd_en`` of that bank is low, and otherwise waits at the head of the skid
-buffer while ``axi_rready`` falls.
+buffer while ``axi_rready`` falls. Beats of one ID arrive in order, so each
+skid entry keeps its bank (the number of beats of its fill taken before it)
+from the R handshake. The write request of the head entry therefore comes
+from registers, and ``rd_en`` only gates the SRAM write and the skid buffer's
+pop. It never reaches the fill table, whose beat count advances at the R
+handshake.
 
 Aligner control, in cycle ``T + 2``: ``al_valid``, ``al_word[1:0]`` (the bank
 of the step's first word), ``al_pos[SW][7:0]`` (position of tap 0 of each
@@ -277,7 +285,7 @@ delivers beat ``b`` (columns ``b * LANES`` to ``b * LANES + LANES - 1``) as
 
 Frame start and halt. ``inv_req`` asks the cache to clear every line. The
 cache does so once no fill slot is busy, counting slots that still wait to
-send their AR, and pulses ``inv_done`` in the next cycle. Nothing is allocated
+send their AR and the slot of a registered allocation, and pulses ``inv_done`` in the next cycle. Nothing is allocated
 while ``inv_req`` is high. ``fills_idle`` is a register that is high while no
 fill slot is busy. ``halt`` stops allocation, and ``STATUS.halted`` is
 ``halt`` and ``fills_idle`` together.

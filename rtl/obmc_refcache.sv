@@ -2,11 +2,11 @@
 //
 // A lookup compares the four ways of its set in the cycle it arrives and
 // registers the answer. A miss takes a way that is not pending and a free fill
-// slot, and the slot then waits for the address pipeline to send its AR. R
-// beats pass a two-entry skid buffer and write one bank each, in cycles where
-// the sequencer does not read that bank. Tag updates are registered first and
-// reach the tag array one cycle later: an allocation in the cycle after its
-// lookup, a line turning valid in the cycle after its last beat is written.
+// slot. The allocation is registered with its slot and reaches the tag array
+// and the fill table one cycle later, and the slot then waits for the address
+// pipeline to send its AR. R beats pass a two-entry skid buffer that keeps each
+// beat's bank, and write it in a cycle where the sequencer does not read that
+// bank. A line turns valid in the cycle after its last beat is written.
 // The aligner after the banks delivers the taps.
 module obmc_refcache #(
   parameter int LANES = 4,
@@ -89,7 +89,6 @@ module obmc_refcache #(
   logic [3:0] fill_waiting;
   logic [3:0] fill_outstanding;
   logic [1:0] fill_received [4];
-  logic [1:0] fill_written [4];
   logic [25:0] fill_key [4];
   logic [1:0] fill_way [4];
 
@@ -98,6 +97,7 @@ module obmc_refcache #(
   logic [5:0] allocated_set;
   logic [1:0] allocated_way;
   logic [19:0] allocated_tag;
+  logic [1:0] allocated_slot;
 
   // Lookup, cycle c
   logic [5:0] lookup_set;
@@ -115,6 +115,7 @@ module obmc_refcache #(
   logic [3:0] open_ways;
   logic [1:0] hit_way;
   logic [1:0] victim;
+  logic [3:0] slots_taken;
   logic [1:0] slot;
   logic lookup_hit;
   logic allocate;
@@ -177,16 +178,24 @@ module obmc_refcache #(
     end
   end
 
+  // Slot choice from registered state. The registered allocation has not
+  // reached the fill table yet, so its slot is counted as taken here.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      slots_taken[i] = fill_busy[i] | (allocated & (allocated_slot == 2'(i)));
+    end
+  end
+
   always_comb begin
     slot = 2'd0;
     for (int i = 3; i >= 0; i--) begin
-      if (!fill_busy[i]) begin
+      if (!slots_taken[i]) begin
         slot = 2'(i);
       end
     end
   end
 
-  assign allocate = lk_valid & ~(|present_ways) & (|open_ways) & ~(&fill_busy) & ~halt & ~inv_req;
+  assign allocate = lk_valid & ~(|present_ways) & (|open_ways) & ~(&slots_taken) & ~halt & ~inv_req;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -214,12 +223,14 @@ module obmc_refcache #(
     allocated_set <= lookup_set;
     allocated_way <= victim;
     allocated_tag <= lookup_tag;
+    allocated_slot <= slot;
   end
 
   // Skid buffer head and fill write
   logic [1:0] skid_valid;
   logic [1:0] skid_drop;
   logic [1:0] skid_id [2];
+  logic [1:0] skid_bank [2];
   logic [79:0] skid_data [2];
   logic skid_head;
   logic skid_tail;
@@ -227,7 +238,8 @@ module obmc_refcache #(
   logic head_drop;
   logic [1:0] head_id;
   logic [1:0] head_bank;
-  logic head_write;
+  logic [3:0] write_request;
+  logic blocked;
   logic pop;
   logic complete;
   logic [5:0] complete_set;
@@ -242,19 +254,24 @@ module obmc_refcache #(
   assign head_valid = skid_valid[skid_head];
   assign head_drop = skid_drop[skid_head];
   assign head_id = skid_id[skid_head];
-  assign head_bank = fill_written[head_id];
-  assign head_write = head_valid & ~head_drop & ~rd_en[head_bank];
-  assign pop = head_valid & (head_drop | ~rd_en[head_bank]);
-  assign complete = head_write & (fill_written[head_id] == 2'd3);
+  assign head_bank = skid_bank[skid_head];
+
+  // The write request comes from registers only. rd_en gates the SRAM write
+  // and selects between next states computed ahead, because it arrives late
+  // from the sequencer.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      write_request[b] = head_valid & ~head_drop & (head_bank == 2'(b));
+      fill_write[b] = write_request[b] & ~rd_en[b];
+    end
+  end
+
+  assign blocked = |(write_request & rd_en);
+  assign pop = head_valid & ~blocked;
+  assign complete = fill_write[3];
   assign complete_set = {fill_key[head_id][11:8], fill_key[head_id][1:0]};
   assign complete_way = fill_way[head_id];
   assign fill_address = {complete_set, complete_way};
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      fill_write[b] = head_write & (head_bank == 2'(b));
-    end
-  end
 
   // The line stays pending for one more cycle after its last write, and a
   // lookup in that cycle answers none, never a miss.
@@ -275,7 +292,7 @@ module obmc_refcache #(
   // Frame-start invalidation, once no fill is left
   logic invalidate;
 
-  assign invalidate = inv_req & ~inv_done & ~(|fill_busy);
+  assign invalidate = inv_req & ~inv_done & ~(|fill_busy) & ~allocated;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -406,7 +423,8 @@ module obmc_refcache #(
   );
 
   // R transfer. A beat is classified when it is taken, because its ID can
-  // be allocated again while it waits in the skid buffer.
+  // be allocated again while it waits in the skid buffer. Beats of one ID come
+  // in order, so the count taken so far is also the bank of the beat.
   logic rready;
   logic take;
   logic take_drop;
@@ -422,7 +440,7 @@ module obmc_refcache #(
     logic allocate_here;
     logic entry_clk;
 
-    assign allocate_here = allocate & (slot == 2'(i));
+    assign allocate_here = allocated & (allocated_slot == 2'(i));
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -430,7 +448,6 @@ module obmc_refcache #(
         fill_waiting[i] <= 1'b0;
         fill_outstanding[i] <= 1'b0;
         fill_received[i] <= 2'd0;
-        fill_written[i] <= 2'd0;
       end else begin
         if (allocate_here) begin
           fill_busy[i] <= 1'b1;
@@ -449,9 +466,6 @@ module obmc_refcache #(
         if (take && !take_drop && axi_rid == 2'(i)) begin
           fill_received[i] <= fill_received[i] + 2'd1;
         end
-        if (head_write && head_id == 2'(i)) begin
-          fill_written[i] <= fill_written[i] + 2'd1;
-        end
       end
     end
 
@@ -466,8 +480,8 @@ module obmc_refcache #(
     logic [1:0] way;
 
     always_ff @(posedge entry_clk) begin
-      key <= lk_key;
-      way <= victim;
+      key <= {allocated_tag[19:6], allocated_set[5:2], allocated_tag[5:0], allocated_set[1:0]};
+      way <= allocated_way;
     end
 
     assign fill_key[i] = key;
@@ -475,10 +489,17 @@ module obmc_refcache #(
   end
 
   // Skid buffer, two entries. rready stays high while an entry is free.
-  logic [1:0] skid_count_next;
+  logic [1:0] valid_held;
+  logic [1:0] valid_popped;
 
   always_comb begin
-    skid_count_next = 2'(skid_valid[0]) + 2'(skid_valid[1]) + 2'(take) - 2'(pop);
+    valid_held = skid_valid;
+    valid_popped = skid_valid;
+    valid_popped[skid_head] = 1'b0;
+    if (take) begin
+      valid_held[skid_tail] = 1'b1;
+      valid_popped[skid_tail] = 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -488,15 +509,12 @@ module obmc_refcache #(
       skid_tail <= 1'b0;
       rready <= 1'b0;
     end else begin
-      if (pop) begin
-        skid_valid[skid_head] <= 1'b0;
-        skid_head <= ~skid_head;
-      end
+      skid_valid <= pop ? valid_popped : valid_held;
+      skid_head <= skid_head ^ pop;
       if (take) begin
-        skid_valid[skid_tail] <= 1'b1;
         skid_tail <= ~skid_tail;
       end
-      rready <= skid_count_next < 2'd2;
+      rready <= pop ? ~(&valid_popped) : ~(&valid_held);
     end
   end
 
@@ -512,11 +530,13 @@ module obmc_refcache #(
 
     logic drop;
     logic [1:0] id;
+    logic [1:0] bank;
     logic [79:0] data;
 
     always_ff @(posedge entry_clk) begin
       drop <= take_drop;
       id <= axi_rid;
+      bank <= fill_received[axi_rid];
       for (int s = 0; s < 8; s++) begin
         data[10 * s +: 10] <= axi_rdata[16 * s +: 10];
       end
@@ -524,6 +544,7 @@ module obmc_refcache #(
 
     assign skid_drop[e] = drop;
     assign skid_id[e] = id;
+    assign skid_bank[e] = bank;
     assign skid_data[e] = data;
   end
 
@@ -541,7 +562,7 @@ module obmc_refcache #(
   for (genvar b = 0; b < 4; b++) begin : g_bank
     obmc_sram_256x128 u_bank (
       .clk(clk),
-      .enable(rd_en[b] | fill_write[b]),
+      .enable(rd_en[b] | write_request[b]),
       .write(fill_write[b]),
       .address(rd_en[b] ? rd_addr[b] : fill_address),
       .write_data(write_data),
@@ -577,10 +598,7 @@ module obmc_refcache #(
   logic [3:0] busy_next;
 
   always_comb begin
-    busy_next = fill_busy;
-    if (allocate) begin
-      busy_next[slot] = 1'b1;
-    end
+    busy_next = slots_taken;
     if (completed) begin
       busy_next[completed_slot] = 1'b0;
     end
@@ -590,7 +608,7 @@ module obmc_refcache #(
     if (reset) begin
       fills_idle <= 1'b1;
     end else begin
-      fills_idle <= ~(|busy_next);
+      fills_idle <= ~allocate & ~(|busy_next);
     end
   end
 
