@@ -111,9 +111,11 @@ proc stitch_chains {chains_clk chain_hclk} {
     return $summary
 }
 
-# Bus bits are stored with escaped brackets.
+# Bus bits are plain names when the netlist keeps its buses, escaped when it splits them.
 proc port_bit {name index} {
-    set bterm [[ord::get_db_block] findBTerm "$name\\\[$index\\\]"]
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm "$name\[$index\]"]
+    if {$bterm eq "NULL"} { set bterm [$block findBTerm "$name\\\[$index\\\]"] }
     if {$bterm eq "NULL"} { error "scan: no port $name\[$index\]" }
     return $bterm
 }

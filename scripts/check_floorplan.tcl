@@ -202,8 +202,8 @@ proc driver_through_buffers {net} {
 set bad {}
 set lengths {}
 for {set index 0} {$index < $scan_chains_clk + 1} {incr index} {
-    set input [$block findBTerm "scan_in\\\[$index\\\]"]
-    set output [$block findBTerm "scan_out\\\[$index\\\]"]
+    set input [$block findBTerm "scan_in\[$index\]"]
+    set output [$block findBTerm "scan_out\[$index\]"]
     if {$input eq "NULL" || $output eq "NULL"} { lappend bad "chain $index has no ports"; continue }
     set net [$input getNet]
     set clocks {}
