@@ -70,3 +70,21 @@ before the tree. Hold before the tree is not a target.
      - 
      - 
      - 
+   * - 007
+     - commit 8a9fc6d, whole bus ports, 95,449 cells
+     - detailed placement (clean-checkout CI, rerun from global placement)
+     - -147.8
+     - -19,110.0
+     - 9.1
+     - not routed
+     - not run
+     - 25,976 (58%)
+   * - 008
+     - commit a4fbd35, fill table off the lookup cycle, 95,343 cells
+     - detailed placement, early sign-off PARTIAL (clean-checkout CI, 5 passed, 0 failed)
+     - -96.8
+     - -5,896.1
+     - 9.8
+     - not routed
+     - not run
+     - 26,025 (58%)
