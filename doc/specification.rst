@@ -1116,10 +1116,13 @@ is corrected here to the synthesized count::
     N_block = N_cache + N_interpolator + N_sequencer + N_scanner
               + N_regs + N_blender + N_buffer + N_top
 
-where ``N_top`` holds the input skids and the reset synchronizer. The final
-figure is the cell count of the flow's synthesis report of the real RTL, which
-the Runs table records. It has no such run yet, so the figure is not yet
-measured, and the outline above rests on the unit counts.
+where ``N_top`` holds the input skids and the reset synchronizer. The flow's
+synthesis of the whole block (the clean-checkout CI run at commit a4fbd35,
+run 008 of the runs table) gives 95,343 cells, 23,800 um2 with the macros,
+and 98,404 cells are placed with 6,036 taps. The planned size of the block is
+therefore about 95,000 cells at ``LANES`` = 4. The outline of the flow
+settings, a 421.848 x 106.920 um core, was sized from the first synthesis of
+the real RTL (run 003) and gives 58% utilization at placement.
 
 Power grid
 ~~~~~~~~~~

@@ -11,42 +11,43 @@ same macro.
 
 <img src="runs/placed.png" width="640" alt="placed obmc: nine SRAM columns along the north edge">
 
-Placed block (run 004): 421.8 x 106.9 um core, SRAM columns along the north
-edge, the register slave and scanner at the west end, the buffer SRAMs at the
-east end.
+Placed block (run 008): 421.8 x 106.9 um core, 98,404 cells and 6,036 taps,
+58% utilization, SRAM columns along the north edge, the register slave and
+scanner at the west end, the buffer SRAMs at the east end.
 
 ## Targets
 
-Figures are from commit 8a9fc6d unless a row says otherwise.
+Figures are from commit a4fbd35 (clean-checkout CI, runs/008) unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained 64x64 unit, both passes | 2,400 cycles | 2,236.5 | bench workload run, build/survivors/signoff2 (runs/006) |
-| Lone 64x64 unit (reported, no limit) | | 2,518 cycles | same run |
+| Sustained 64x64 unit, both passes | 2,400 cycles | 2,240 | bench workload run (runs/008) |
+| Lone 64x64 unit (reported, no limit) | | 2,514 cycles | same run |
 | Window read to blended write | 16 cycles | 13 edges, by the pipeline contract | not yet shown by an assertion or proof |
-| Tag lookup and hit decision | 1 cycle | 1, registered answer | unit test of the cache; not yet timed on the routed block |
-| Setup at SS in mode func | 0 ps | -106.1 ps at placement, no clock tree | runs/004, runs/005 |
-| Setup at SS in mode shift | 0 ps | +622.9 ps at placement | runs/005 |
-| Hold, every mode and corner | 0 ps | not built (no clock tree) | |
+| Tag lookup and hit decision | 1 cycle | 1, registered answer | cache unit test; not yet timed on the routed block |
+| Setup at SS in mode func | 0 ps | -96.8 ps at placement (TNS -5,896 ps), no clock tree | runs/008 |
+| Setup at SS in mode shift | 0 ps | +659.2 ps at placement | runs/008 |
+| Hold, every mode and corner | 0 ps | +9.8 ps at placement, ideal clocks; not built | runs/008 |
 | SLVT cells after recovery | at most 32% | not built | |
 | RVT cells after recovery | at least 35% | not built | |
 | Static IR drop per rail | 2% | not run (estimate in the specification: under 0.3%) | |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | runs/006 |
-| Coverage | 90% lines and branches | 99.36%, 98.94% | runs/006 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | runs/008 |
+| Coverage | 90% lines and branches | 99.36%, 98.94% | runs/008 |
 
 ## Status
 
 Nothing is signed off. The block is placed on its designed floorplan at
 889 ps, with scan stitched, and stops there. What is closed: the
 specification, interface and design review; the reference model and cases;
-the RTL of every unit at full size (93,683 cells at synthesis, 98,673 placed);
+the RTL of every unit at full size (95,343 cells at synthesis, 98,404 placed);
 the self-checking bench with all twelve runs passing; mutants and coverage;
 the two Murphi models of the cache; constraints by mode, which the early
 sign-off passes in both modes; the flow through detailed placement and the
 floorplan check in CI.
 
-What is open: placed setup in func misses by 106 ps on the cache's fill table
-(runs/005); the clock tree, routing, GDS and every layout, timing and deck
+What is open: placed setup in func misses by 96.8 ps, against -44 ps at this
+stage, on the core reset's path to the AXI port and the blender's valid flag
+(runs/007 and 008 give the causes and the RTL fixes); the clock tree, routing, GDS and every layout, timing and deck
 check of a whole sign-off run (each listed in `signoff/pending`); the window
 latency and one-cycle lookup shown by an assertion or proof; the leakage
 recovery ECO. The planned size of about 50,000 cells was low: the block as
@@ -81,7 +82,7 @@ also needs `rumur` (Debian package).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks beside the flow through detailed placement, then the early sign-off and the floorplan check (about 26 minutes from a clean checkout) |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks beside the flow through detailed placement, then the early sign-off and the floorplan check (26 minutes from a clean checkout, runs/008) |
 | `make model` | the Murphi models, with the configurations that must fail |
 | `make bench` | the twelve bench runs outside sign-off |
 | `make bench-lanes` | short bench runs at `LANES` = 2 and 8 |
