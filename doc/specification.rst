@@ -573,24 +573,21 @@ falls on the 48 nm grid of the SRAMs' M4 pins, ``W`` up to 0.216 um, and each
 die side, with the 1.08 um core margin on both sides, up to 24 nm plus a
 multiple of 192 nm, so that a mirrored copy keeps its pins on tracks.
 
-The outline now set in the flow settings is the plan's estimate: core
-368.064 x 91.8 um (33,788.28 um\ :sup:`2`), die 370.392 x 94.104 um. Read
-backwards, it holds 33,788.28 x 0.54 - 11,235.84 = 7,009.8 um\ :sup:`2` of
-cells, which is the plan's 50,000 cells at 0.140 um\ :sup:`2` a cell. The
-units as built are far larger (see the cell count below). At the same mean
-cell area, 84,200 cells without the buffer give::
+The plan's estimate was a core of 368.064 x 91.8 um (33,788.28 um\ :sup:`2`),
+which holds 33,788.28 x 0.54 - 11,235.84 = 7,009.8 um\ :sup:`2` of cells, the
+plan's 50,000 cells at 0.140 um\ :sup:`2` a cell. The first synthesis of the
+real RTL (run 003) gave 12,773 um\ :sup:`2` of cells, so::
 
-    A_cells >= 84,200 x 0.140           = 11,805 um2
-    A_core  >= (11,805 + 11,236) / 0.54 = 42,667 um2
-    H       >= sqrt(42,667 / 4)         = 103.3 um  (388 rows, 104.76 um)
-    W       >= 42,667 / 103.3           = 413.1 um  (413.208 um)
+    A_core = (12,773 + 11,236) / 0.54 = 44,461 um2
+    H      = sqrt(44,461 / 4)         = 105.4 um  (396 rows, 106.920 um)
+    W      = 4 x 105.4                = 421.7 um  (421.848 um)
 
-This is an estimate from the unit counts. The outline is recomputed from the
-flow's own synthesized area, and then fixed in the flow settings when the RTL
-is frozen. From then on only the utilization may change. The floorplan's
-fixed columns (eight macro columns of 16.848 um and channels of 16.2, 16.2,
-1.08 and 21.6 um) take 189.864 um of the width, so the logic columns grow from
-178.2 um now to about 223 um.
+and the flow settings hold a core of 421.848 x 106.920 um (45,104 um\ :sup:`2`)
+and a die of 424.152 x 109.080 um. The outline is fixed in the flow settings when the
+RTL is frozen, and from then on only the utilization may change. The
+floorplan's fixed columns (eight macro columns of 16.848 um and channels of
+16.2, 16.2, 1.08 and 21.6 um) take 189.864 um of the width, which leaves about
+232 um for the logic columns.
 
 Pins
 ~~~~
