@@ -50,7 +50,7 @@ stage, on the core reset's path to the AXI port and the blender's valid flag
 (runs/007 and 008 give the causes and the RTL fixes); the clock tree, routing, GDS and every layout, timing and deck
 check of a whole sign-off run (each listed in `signoff/pending`); the window
 latency and one-cycle lookup shown by an assertion or proof; the leakage
-recovery ECO. The planned size of about 50,000 cells was low: the block as
+recovery ECO; the cache's look-ahead probe, which is not built (only a unit's first misses wait for it). The planned size of about 50,000 cells was low: the block as
 specified needs about 94,000 at four lanes, and fewer lanes cannot meet the
 throughput target (doc/specification.rst, Cell count). `LANES` = 8 works but
 is slower than 4 as built (3,773.5 cycles per unit).
