@@ -451,10 +451,11 @@ The two resets are independent.
 
 ``rst_n`` is sampled by ``clk`` through a two-stage synchronizer, so it is
 asserted and released synchronously. From the second rising edge of ``clk``
-at which ``rst_n`` is sampled low, all control state of the core is held in
-reset and ``cmd_ready``, ``mi_ready``, ``pred_ready``, ``out_valid``,
-``axi_arvalid`` and ``axi_rready`` are low. They stay low until the second
-rising edge after ``rst_n`` is sampled high again. ``rst_n`` must be low for
+at which ``rst_n`` is sampled low, ``cmd_ready``, ``mi_ready``,
+``pred_ready``, ``out_valid``, ``axi_arvalid`` and ``axi_rready`` are low, and
+from the third all control state of the core is held in reset. They stay low
+until the third rising edge after ``rst_n`` is sampled high again, when the
+core leaves reset. ``rst_n`` must be low for
 at least 4 ``clk`` cycles, and ``clk`` must run while it is low. A core reset
 drops every block in flight and every queued record and command, clears the
 reference cache and the counters, and leaves the register slave as it is. A

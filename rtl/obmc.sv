@@ -92,6 +92,15 @@ module obmc #(
   localparam int RESET_COPIES = 12;
 
   logic [RESET_COPIES-1:0] reset;
+  // Ready and valid outputs are closed by the synchronizer's second stage, on
+  // the edge at which the core reset starts; the units follow one edge later.
+  logic ports_closed;
+  logic cmd_ready_unit;
+  logic mi_ready_unit;
+  logic pred_ready_unit;
+  logic out_valid_unit;
+  logic axi_arvalid_unit;
+  logic axi_rready_unit;
   logic test_enable;
 
   // Input streams behind their skids
@@ -214,8 +223,16 @@ module obmc #(
   ) u_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
+    .ports_closed(ports_closed),
     .reset(reset)
   );
+
+  assign cmd_ready = cmd_ready_unit & ~ports_closed;
+  assign mi_ready = mi_ready_unit & ~ports_closed;
+  assign pred_ready = pred_ready_unit & ~ports_closed;
+  assign out_valid = out_valid_unit & ~ports_closed;
+  assign axi_arvalid = axi_arvalid_unit & ~ports_closed;
+  assign axi_rready = axi_rready_unit & ~ports_closed;
 
   assign test_enable = scan_en | test_mode;
   assign scan_out = '0;
@@ -229,7 +246,7 @@ module obmc #(
     .reset(reset[RESET_CMD]),
     .test_enable(test_enable),
     .in_valid(cmd_valid),
-    .in_ready(cmd_ready),
+    .in_ready(cmd_ready_unit),
     .in_data({cmd_data[63:59], cmd_data[20:0]}),
     .out_valid(cmd_in_valid),
     .out_ready(cmd_in_ready),
@@ -243,7 +260,7 @@ module obmc #(
     .reset(reset[RESET_MI]),
     .test_enable(test_enable),
     .in_valid(mi_valid),
-    .in_ready(mi_ready),
+    .in_ready(mi_ready_unit),
     .in_data(mi_data),
     .out_valid(mi_in_valid),
     .out_ready(mi_in_ready),
@@ -263,7 +280,7 @@ module obmc #(
     .reset(reset[RESET_PRED]),
     .test_enable(test_enable),
     .in_valid(pred_valid),
-    .in_ready(pred_ready),
+    .in_ready(pred_ready_unit),
     .in_data(pred_samples),
     .out_valid(pred_in_valid),
     .out_ready(pred_in_ready),
@@ -440,7 +457,7 @@ module obmc #(
     .stray_count(stray_count),
     .axi_error(axi_error),
     .stray(stray),
-    .axi_arvalid(axi_arvalid),
+    .axi_arvalid(axi_arvalid_unit),
     .axi_arready(axi_arready),
     .axi_araddr(axi_araddr),
     .axi_arid(axi_arid),
@@ -452,7 +469,7 @@ module obmc #(
     .axi_arprot(axi_arprot),
     .axi_arqos(axi_arqos),
     .axi_rvalid(axi_rvalid),
-    .axi_rready(axi_rready),
+    .axi_rready(axi_rready_unit),
     .axi_rdata(axi_rdata),
     .axi_rid(axi_rid),
     .axi_rresp(axi_rresp)
@@ -537,7 +554,7 @@ module obmc #(
     .ru_uh(ru_uh),
     .ru_last(ru_last),
     .ru_pop(ru_pop),
-    .out_valid(out_valid),
+    .out_valid(out_valid_unit),
     .out_ready(out_ready),
     .out_data(out_data),
     .hr_valid(hr_valid),

@@ -597,23 +597,12 @@ module obmc_refcache #(
     .tap_data(tap_data)
   );
 
-  // Idle status
-  logic [3:0] busy_next;
-
-  always_comb begin
-    busy_next = slots_taken;
-    if (completed) begin
-      busy_next[completed_slot] = 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      fills_idle <= 1'b1;
-    end else begin
-      fills_idle <= ~allocate & ~(|busy_next);
-    end
-  end
+  // Idle status: no fill slot is busy, counting the slot of a registered
+  // allocation. This is the value that a register of the slot state one
+  // cycle earlier would hold (the allocation of that cycle is the registered
+  // allocation now, and a completed slot is clear now), taken from the slot
+  // state itself, so it does not wait on the tag compare.
+  assign fills_idle = ~(|slots_taken);
 
   // Counters and sticky bits
   logic count_miss;
