@@ -297,8 +297,10 @@ delivers beat ``b`` (columns ``b * LANES`` to ``b * LANES + LANES - 1``) as
 Frame start and halt. ``inv_req`` asks the cache to clear every line. The
 cache does so once no fill slot is busy, counting slots that still wait to
 send their AR and the slot of a registered allocation, and pulses ``inv_done`` in the next cycle. Nothing is allocated
-while ``inv_req`` is high. ``fills_idle`` is a register that is high while no
-fill slot is busy. ``halt`` stops allocation, and ``STATUS.halted`` is
+while ``inv_req`` is high. ``fills_idle`` is high while no fill slot is busy,
+counting the slot of a registered allocation; it is taken from the slot state
+alone, not from the lookup, because a register of the lookup's allocation set
+the worst path of the routed trial layout (run 012). ``halt`` stops allocation, and ``STATUS.halted`` is
 ``halt`` and ``fills_idle`` together.
 
 Sequencer to interpolator
@@ -529,14 +531,21 @@ and every flop of the register slave takes ``hresetn`` synchronously, because
 the kit's scan flops have no asynchronous reset. Only control state is reset.
 Datapath registers, SRAM contents and the tag array's keys are not.
 
-The synchronizer's second stage has twelve flops, which all take the first
-stage's output on the same edge. Each drives one group: the three input skids,
-the AXI port handshakes, the output skid, and the resets of the register
+The synchronizer has two stages, and each stage but the last feeds only the
+next. The second stage closes the six ready and valid outputs directly, so the
+ports still shut on the second edge at which ``rst_n`` is sampled low. A
+distribution stage of twelve flops follows, which all take the second stage's
+output on the same edge, so the units are reset from the third edge and leave
+reset together on the third edge after ``rst_n`` is sampled high. Each copy
+drives one group: the three input
+skids, the AXI port handshakes, the output skid, and the resets of the register
 slave's core side, the scanner, the sequencer, the cache, the interpolator,
 the blender and the prediction buffer. A single second-stage flop drove the
 whole tree of about 19,000 flops and the port gates behind it, and missed
-timing at placement (runs 007 and 008). Synthesis keeps such copies apart
-(registers named ``*replica*``), because it would merge equal registers.
+timing at placement (runs 007 and 008); twelve copies in the second stage
+itself broke the synchronizer's structure, since its first stage then fed
+twelve flops (run 012). Synthesis keeps the copies apart (registers named
+``*replica*``), because it would merge equal registers.
 
 The configuration set crosses by a four-phase handshake. At a frame marker the
 core raises ``cfg_req``. The slave answers ``cfg_ack`` once ``CFG_READY`` is 1,
@@ -555,15 +564,21 @@ Clock tree
 ~~~~~~~~~~
 
 The ``clk`` pin is at the middle of the south edge. Its tree is built by the
-flow's tree builder in clusters of at most 20 sinks within 30 um, with clock
+flow's tree builder in clusters of at most 12 sinks within 20 um, with clock
 wires estimated on M5 and LVT buffers, and the flow script then shapes it for
-this strip (flow/cts.tcl):
+this strip (flow/cts.tcl). Global route keeps the trunk nets on M4 to M7, but
+it routes a net that drives register clock pins on the signal layers, and
+those leaf nets come out mostly on M2 and M3: in the first routed layout
+(run 012) a leaf of 12 tag-array registers ran 182 um, 167 um of it on M2 and
+M3, with 320 ps of slew at TT, against 67 ps estimated on M5 at the clock
+tree stage. So once the tree is built every clock wire is estimated on M3, and
+the leaf clusters are smaller than the builder's default (20 sinks within
+30 um in run 011).
 
 * The first buffers of ``clk`` and ``hclk`` are moved next to their pins, so
   the port's driver sees a short net and the first strong buffer drives the
   long trunk along the strip.
-* Leaf nets longer than 60 um are buffered, which keeps the clock pin slew
-  near 60 ps at SS.
+* Leaf nets longer than 40 um are buffered (60 um in run 011).
 * The SRAM clock pins are taken off the tree while it is built. Each then gets
   a buffer of its own beside its pin, fed from the tree net whose arrival puts
   the SRAM clock about 40 ps ahead of the mean arrival of the flops that drive
@@ -1208,11 +1223,16 @@ The power-grid stage builds this grid:
      - 0.288 um, 0.096 um apart
      - 5.4 um, offset 0.513 um
      - lower mesh
+   * - M7
+     - north to south
+     - 0.544 um, 0.256 um apart
+     - 10.8 um, offset 2 um
+     - joins the M6 mesh to M8, over the SRAMs too
    * - M8
      - east to west
      - 1.6 um, 0.4 um apart
      - 20 um, offset 4 um
-     - top straps, joined to M5
+     - top straps, joined to M7
    * - M9
      - north to south
      - 1.6 um, 0.4 um apart
@@ -1273,7 +1293,7 @@ at the placement density of 0.62. A 256x128 SRAM draws 2.9 mA over 1,404 um\
    * - M5 strap between M8 straps
      - 119 uA (5.4 x 20 um) x 77 ohm (20 um of 0.12 um M5) / 8
      - 1.1 mV
-   * - M5 to M8 via stack
+   * - M5 to M8 via stack (first grid; the built stacks had one cut a level)
      - 119 uA x 1.4 ohm (about 20 cuts on each of V5, V6, V7)
      - 0.2 mV
    * - M8 strap between M9 straps
@@ -1292,11 +1312,19 @@ at the placement density of 0.62. A 256x128 SRAM draws 2.9 mA over 1,404 um\
      -
      - 1.4 mV
 
-The limit is 2% of 0.7 V, 14 mV on each rail, so the estimate leaves a margin
-of about eight times. It would stay inside the limit with three times the
-logic power. The placed stand-in checked only that every shape of VDD and VSS
-is connected. The drop of the real block comes from the power-grid analysis at
-sign-off.
+The limit is 2% of 0.7 V, 14 mV on each rail. The estimate above was made for
+a first grid without M7, whose M8 straps were joined to the M5 straps directly,
+and it was wrong on two counts. Over the SRAM columns, which cover most of the
+strip, there are no core M5 straps, so M8 reached the mesh only between the
+macros, through 150 via stacks for each net; and those stacks had one cut on
+each level, not twenty. The whole sign-off run on the first routed layout
+(run 012) measured 4.70% on VDD and 4.06% on VSS at 70.2 mW, with the drop
+spread over the whole strip (10.9 mV on average), and its deck also flagged the
+stacks' tall M6 landing pads (rule M6.W.2, 105 markers). The grid now has the
+M7 straps of the table, joined to M6 and M8 by via arrays (V6 at a 78 nm cut
+pitch, V7 and V8 at 114 nm), which gives 780 M6-M7 and 234 M7-M8 arrays a net
+in place of the 150 single-cut stacks. The drop of the block comes from the
+power-grid analysis at sign-off.
 
 Timing of a flat block
 ~~~~~~~~~~~~~~~~~~~~~~

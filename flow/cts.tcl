@@ -40,6 +40,9 @@ foreach port {clk hclk} {
     foreach iterm [[$bterm getNet] getITerms] { [$iterm getInst] setLocation $x $y }
 }
 
+# From here on clock wires are estimated as the leaf nets route, on M3.
+set_wire_rc -clock -layer $clock_estimate_layer
+
 # Leaf nets of the clock gates spread over long wires: buffers along them keep the clock pin slew down.
 repair_clock_nets -max_wire_length $cts_max_wire_length
 detailed_placement
@@ -288,7 +291,7 @@ write_db $build_dir/cts.tree.odb
 set ::clock_tree_built 1
 read_mode func
 restate_gate_exceptions $clock_period_ps
-set_wire_rc -clock -layer $cts_wire_layer
+set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
 report_clock_tree cts.tree
 

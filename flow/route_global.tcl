@@ -10,7 +10,7 @@ load_fast_corner
 
 # The budgets take the register nearest the mean arrival, so the clock wires are estimated first.
 source $platform/setRC.tcl
-set_wire_rc -clock -layer $cts_wire_layer
+set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_mode func
@@ -33,14 +33,14 @@ set columns {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        dict set columns [$box xMin] [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict set columns [$inst getName] [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
 set strip_top [tcl::mathfunc::min {*}[lmap {x column} $columns { lindex $column 2 }]]
 set handle [open $report_dir/groute.columns.rpt w]
 puts $handle [format "%-40s %s" region [join [lmap layer $layers { format %8s $layer }] ""]]
-foreach x [lsort -integer [dict keys $columns]] {
-    lassign [dict get $columns $x] name x0 y0 x1 y1
+foreach column [lsort -integer -index 1 [lsort -integer -index 2 [dict values $columns]]] {
+    lassign $column name x0 y0 x1 y1
     set row [format "%-40s" $name]
     foreach layer $layers {
         lassign [usage_in $usage $layer [list $x0 $y0 $x1 $y1]] used capacity
@@ -94,11 +94,21 @@ foreach row [lsort -real -decreasing -index 0 $slowest] {
 puts $handle "clock pins over 60 ps: [llength [lmap row $slowest { if {[lindex $row 0] <= 60e-12} continue; set row }]] of [llength $slowest]"
 close $handle
 
-# Electrical and setup repair on global-route parasitics, then route the changed nets again. Hold
-# is left as the clock tree stage repaired it: on this route the clock nets are slower than the tree
-# was built for, and hold buffers would answer the tree's wiring, not the data paths.
+# Electrical and setup repair on global-route parasitics, then hold at FF with setup at SS kept,
+# then route the changed nets again. Hold repair is skipped, and says so, where more endpoints miss
+# than the clock tree stage could have left: such misses answer slow clock wiring, not data paths,
+# and repair on them did not converge (run 011).
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+set hold_misses [sta::endpoint_violation_count min]
+puts "hold: $hold_misses endpoints miss at global route"
+if {$hold_misses <= $grt_hold_repair_limit} {
+    set before [llength [$block getInsts]]
+    repair_timing -hold -hold_margin $hold_margin
+    puts "hold buffers at global route: [expr {[llength [$block getInsts]] - $before}]"
+} else {
+    puts "hold repair skipped: $hold_misses endpoints miss, over $grt_hold_repair_limit"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute.incremental.rpt

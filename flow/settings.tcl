@@ -101,11 +101,17 @@ set pin_groups {
 set pdn_rail_width 0.018
 set pdn_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set pdn_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+# M7 joins the M6 mesh to the M8 straps everywhere, over the SRAMs too. Without it M8 reached the
+# grid only through single-cut stacks onto the M5 straps between the macros, whose tall M6 landing
+# pads also broke the deck's M6 width rule (run 012).
+set pdn_m7 {-width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0}
 set pdn_m8 {-width 1.6 -spacing 0.4 -pitch 20.0 -offset 4.0}
 set pdn_m9 {-width 1.6 -spacing 0.4 -pitch 20.0 -offset 6.0}
 set pdn_macro_m5 {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54}
-# Via arrays: pdngen's default cut spacing breaks the deck between M6 and M7 and between M8 and M9.
+# Via arrays: pdngen's default cut spacing breaks the deck between M6 and M7 and between M8 and M9;
+# V7 takes the wider pitch of V8.
 set pdn_cut_pitch_m6_m7 0.078
+set pdn_cut_pitch_m7_m8 0.114
 set pdn_cut_pitch_m8_m9 0.114
 
 # Scan
@@ -129,12 +135,18 @@ proc name_matches {patterns name} {
 }
 
 # Clock tree
-# Clock wires are estimated on M5, whose resistance is about a third of the platform's clock default.
+# The tree builder estimates its wires on M5, whose resistance is about a third of the platform's
+# clock default: global route keeps the trunk nets on M4 and above.
 set cts_wire_layer M5
+# Global route takes the clock layers only for nets that drive no register, so the leaf nets route
+# on the signal layers, mostly M2 and M3: one leaf of 12 registers ran 182 um, 167 of them on M2
+# and M3, with 320 ps of slew (run 012). Once the tree is built, every clock wire is estimated on M3.
+set clock_estimate_layer M3
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
-set cts_cluster_size 20
-set cts_cluster_diameter 30
+# Leaf clusters small enough for a leaf net on M2 and M3
+set cts_cluster_size 12
+set cts_cluster_diameter 20
 # SRAM clock pins are taken off the tree while it is built, then fed about 40 ps ahead of the flops
 # that drive the SRAM inputs, so the early clock covers most of their hold need at FF.
 set sram_clock_lead 40
@@ -143,8 +155,11 @@ set sram_tap_reach 100
 # Registers at the ports are kept within 30 ps of the mean arrival, against sign-off's 44 ps.
 set port_trim 30
 set port_trim_buffer BUFx2_ASAP7_75t_L
-set cts_max_wire_length 60
+# Leaf nets longer than this get buffers; the leaves route on M2 and M3.
+set cts_max_wire_length 40
 set hold_margin 10
+# Hold margin of the timing ECO on the routed database, whose parasitics are extracted
+set eco_hold_margin 5
 set setup_margin 0
 set route_dir build/flow/route
 
@@ -152,7 +167,10 @@ set route_dir build/flow/route
 set clock_min_routing_layer M4
 set grt_layer_adjustment 0.25
 set grt_congestion_iterations 50
+# Hold repair at global route only where the misses are few
+set grt_hold_repair_limit 1500
 
 # Detailed route and finish
 set drt_end_iteration 64
-set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_masters {}
+foreach tag $vt_tags { lappend fill_masters FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }

@@ -21,6 +21,10 @@ proc read_mode {mode} {
     if {$failed} { error "constraints/$mode.sdc: $message" }
     set unmatched [regexp -all -line {^\[?WARNING STA-[0-9]+\]? .*(not found|matches nothing|no .* match)} $text]
     if {$unmatched} { error "constraints/$mode.sdc: $unmatched constraint(s) match nothing" }
+    # The flow leaves the shift enable free in the functional mode, so that its net is buffered and
+    # the shift paths get hold repair; held at 0, it was one unbuffered net on 18,939 scan flops
+    # (run 012). Sign-off reads the mode as written.
+    if {$mode eq "func"} { unset_case_analysis [get_ports scan_en] }
     source $platform/setRC.tcl
 }
 

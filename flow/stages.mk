@@ -1,5 +1,5 @@
 # obmc: clock tree, routing, finish, GDS and the whole sign-off run, from the placed database
-.PHONY: cts groute route final gds final-report signoff
+.PHONY: cts groute route eco final gds final-report signoff
 
 # Included ahead of the Makefile's own settings, so the paths that name targets are set here too.
 FLOW ?= build/flow
@@ -39,9 +39,15 @@ $(ROUTE)/route.sha: $(OBMC)/groute.odb FORCE
 $(OBMC)/routed.odb: $(ROUTE)/route.sha
 	$(call route_run,route,$(OPENROAD) flow/route_detail.tcl)
 
-$(ROUTE)/final.sha: $(OBMC)/routed.odb FORCE
+$(ROUTE)/eco.sha: $(OBMC)/routed.odb FORCE
 	@mkdir -p $(ROUTE)
-	$(call stamp,$(OBMC)/routed.odb flow/finish.tcl $(ROUTE_COMMON))
+	$(call stamp,$(OBMC)/routed.odb flow/eco.tcl $(ROUTE_COMMON))
+$(OBMC)/eco.odb: $(ROUTE)/eco.sha
+	$(call route_run,eco,$(OPENROAD) flow/eco.tcl)
+
+$(ROUTE)/final.sha: $(OBMC)/eco.odb FORCE
+	@mkdir -p $(ROUTE)
+	$(call stamp,$(OBMC)/eco.odb flow/finish.tcl $(ROUTE_COMMON))
 $(OBMC)/final.odb: $(ROUTE)/final.sha
 	$(call route_run,final,$(OPENROAD) flow/finish.tcl)
 $(OBMC)/final.def $(OBMC)/final.v: $(OBMC)/final.odb
@@ -62,26 +68,31 @@ $(ROUTE)/reports/final.clocks.rpt: $(ROUTE)/final.report.sha
 cts: $(OBMC)/cts.odb
 groute: $(OBMC)/groute.odb
 route: $(OBMC)/routed.odb
+eco: $(OBMC)/eco.odb
 final: $(OBMC)/final.odb
 gds: $(OBMC)/final.gds
 final-report: $(ROUTE)/reports/final.clocks.rpt
 
-# The whole sign-off run on the final layout, then each of the project's own scripts. The target fails
-# on a verdict other than PASS or OPEN, on a missing verdict line, or on any script that fails.
-# Failures are collected in a file, so the line that calls make for the scripts does nothing else:
-# make -n runs such a line.
+# The whole sign-off run on the final layout, started in the background, and each of the project's own
+# scripts run beside it. The target fails on a verdict other than PASS or OPEN, on a missing verdict
+# line, or on any script that fails. Failures are collected in a file, so the line that calls make for
+# the scripts does nothing else: make -n runs such a line. SIGNOFF_FLAGS=--record writes
+# runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
 signoff: $(OBMC)/final.gds
 	@mkdir -p $(ROUTE)/logs
-	@rm -f $(ROUTE)/signoff.failed
-	@$(SIGNOFF) run signoff/obmc.toml -j $(NUM_CORES) --out build/signoff/full > $(ROUTE)/logs/signoff.log 2>&1; code=$$?; \
+	@rm -f $(ROUTE)/signoff.failed $(ROUTE)/signoff.code
+	@( $(SIGNOFF) run signoff/obmc.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full; echo $$? > $(ROUTE)/signoff.code ) \
+	  > $(ROUTE)/logs/signoff.log 2>&1 < /dev/null &
+	@for script in $(SIGNOFF_SCRIPTS); do \
+	  if $(MAKE) --no-print-directory $$script > $(ROUTE)/logs/script.$$script.log 2>&1; then echo "script $$script: pass"; \
+	  else tail -20 $(ROUTE)/logs/script.$$script.log; echo "script $$script: FAIL"; echo "script $$script" >> $(ROUTE)/signoff.failed; fi; \
+	done
+	@while [ ! -e $(ROUTE)/signoff.code ]; do sleep 20; done; code=$$(cat $(ROUTE)/signoff.code); \
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(ROUTE)/logs/signoff.log | tail -1); \
 	echo "$${verdict:-signoff printed no verdict (exit $$code)}"; \
 	case "$$verdict" in \
-	  "SIGNOFF PASS"*|"SIGNOFF OPEN"*) test $$code -eq 0 || echo "signoff exit $$code" >> $(ROUTE)/signoff.failed ;; \
+	  "SIGNOFF PASS"*|"SIGNOFF OPEN"*) test "$$code" = 0 || echo "signoff exit $$code" >> $(ROUTE)/signoff.failed ;; \
 	  *) tail -30 $(ROUTE)/logs/signoff.log; echo "signoff: $${verdict:-no verdict}" >> $(ROUTE)/signoff.failed ;; \
 	esac
-	@for script in $(SIGNOFF_SCRIPTS); do \
-	  if $(MAKE) --no-print-directory $$script; then echo "script $$script: pass"; \
-	  else echo "script $$script: FAIL"; echo "script $$script" >> $(ROUTE)/signoff.failed; fi; \
-	done
 	@test ! -e $(ROUTE)/signoff.failed || { cat $(ROUTE)/signoff.failed; exit 1; }

@@ -70,7 +70,7 @@ if {$spef ne ""} {
     # Clock wires are estimated on the layer the tree was built for, where the flow settings name one.
     set clock_layer ""
     if {[info exists cts_wire_layer]} {
-        set_wire_rc -clock -layer $cts_wire_layer
+        set_wire_rc -clock -layer $clock_estimate_layer
         set clock_layer ", clock wires on $cts_wire_layer"
     }
     estimate_parasitics -placement
