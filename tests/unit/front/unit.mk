@@ -21,9 +21,11 @@ unit-front-lint:
 	$(FRONT_LINT) $(REGS_RTL) $(REGS_MODELS) --top-module obmc_regs
 
 $(FRONT_BUILD)/regs/regs_tb: $(REGS_RTL) $(REGS_MODELS) $(FRONT_TESTS)/regs_tb.sv
+	mkdir -p $(FRONT_BUILD)/regs
 	$(FRONT_VERILATOR) --top-module regs_tb -Mdir $(FRONT_BUILD)/regs -o regs_tb $^
 
 $(FRONT_BUILD)/scanner/scanner_tb: $(SCANNER_RTL) $(SCANNER_MODELS) $(FRONT_TESTS)/scanner_tb.sv
+	mkdir -p $(FRONT_BUILD)/scanner
 	$(FRONT_VERILATOR) --top-module scanner_tb -Mdir $(FRONT_BUILD)/scanner -o scanner_tb $^
 
 # The testbench exits non-zero on a failed check, and the log must end with its count
