@@ -1,5 +1,6 @@
 # Clock tree, SRAM clocks, port register trim, setup and hold repair
 source flow/setup.tcl
+source flow/scan_enable.tcl
 source flow/clock_report.tcl
 source flow/gate_exceptions.tcl
 set report_dir $route_dir/reports
@@ -7,6 +8,7 @@ file mkdir $report_dir
 open_stage $build_dir/placed.odb
 load_fast_corner
 read_mode func
+untime_scan_enable
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -290,6 +292,7 @@ write_db $build_dir/cts.tree.odb
 # Budgets from the built tree
 set ::clock_tree_built 1
 read_mode func
+untime_scan_enable
 restate_gate_exceptions $clock_period_ps
 set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement

@@ -1,6 +1,7 @@
 # Timing ECO on the routed database: hold at FF and setup at SS repaired on extracted parasitics,
 # only the new and resized cells legalized, their nets routed again
 source flow/setup.tcl
+source flow/scan_enable.tcl
 source flow/clock_report.tcl
 source flow/gate_exceptions.tcl
 set report_dir $route_dir/reports
@@ -21,6 +22,7 @@ proc extract {stem} {
 extract eco.before
 set ::clock_tree_built 1
 read_mode func
+untime_scan_enable
 restate_gate_exceptions $clock_period_ps
 set_dont_use $dont_use
 stage_report eco.before

@@ -5,7 +5,7 @@
 FLOW ?= build/flow
 OBMC ?= build/obmc
 ROUTE := $(FLOW)/route
-ROUTE_COMMON = flow/clock_report.tcl flow/gate_exceptions.tcl $(FLOW_COMMON)
+ROUTE_COMMON = flow/clock_report.tcl flow/gate_exceptions.tcl flow/scan_enable.tcl $(FLOW_COMMON)
 KLAYOUT := klayout -zz
 SIGNOFF := signoff
 
