@@ -31,6 +31,10 @@ stage_report eco.before
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
+# At most 16 iterations of the detailed router: in run 012 it reached its last marker in the 6th
+# and held it through the 58 more that the flow's limit of 64 allowed; the timing ECO routes the nets
+# of the last markers again.
+set drt_route_iterations 16
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 global_route -start_incremental
 repair_design
@@ -80,7 +84,7 @@ foreach net [dict values $nets] {
 }
 puts "eco: [dict size $nets] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter $drt_end_iteration -verbose 1
+detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter $drt_route_iterations -verbose 1
 write_db $build_dir/eco.odb
 
 set violations 0
