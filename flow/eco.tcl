@@ -1,5 +1,7 @@
 # Timing ECO on the routed database: hold at FF and setup at SS repaired on extracted parasitics,
-# only the new and resized cells legalized, their nets routed again
+# only the new and resized cells legalized, their nets routed again.
+# Not on the path to sign-off yet: tried on the routed database of run 012 with hold repair alone,
+# its detailed route stood at 1,368,965 markers 30% into the first pass and was stopped (runs/013).
 source flow/setup.tcl
 source flow/scan_enable.tcl
 source flow/clock_report.tcl
