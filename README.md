@@ -37,36 +37,44 @@ Figures are from commit 58de668 (clean-checkout CI, runs/010) unless a row says 
 
 ## Status
 
-Nothing is signed off. The block is placed on its designed floorplan at
-889 ps, with scan stitched, and meets the placed timing target. What is
-closed: the specification, interface and design review; the reference model
-and cases; the RTL of every unit at full size (95,295 cells at synthesis); the
-self-checking bench with all twelve runs passing; mutants and coverage in CI;
-the two Murphi models of the cache (`make model` passes); constraints by mode,
-which the early sign-off passes in both modes; the flow through detailed
-placement and the floorplan check in CI; the project's own checks (window
-latency and lookup, scan shift, four-state reset check, utilization, clock
-tree, Vt mix), each seen to fail on a damaged input.
+Nothing is signed off. This pass took the block through every stage to GDS
+and ran the whole sign-off on it twice.
 
-The clock tree is built as the specification describes it (run 011: 120.9 ps
-of skew at SS, port registers within 40 ps of the mean, SRAM clocks 36 to 47 ps
-ahead of their drivers), and global route has no overflow. The detailed
-route, finish, GDS and `make signoff` stages are written but have not yet run
-on this design.
+The first routed layout (run 012, from the placed database of commit 58de668)
+failed sign-off. Each miss was read, and its cause fixed in the RTL, the
+constraints or the flow: the reset synchronizer's structure (RTL), the port
+bits that the interface fixes or ignores (listed with reasons), an unbuffered
+shift enable, clock leaf nets routed on M2 and M3, a power grid whose top
+straps barely reached the mesh (4.70% drop) and whose via stacks broke a deck
+rule. The second pass (run 013) is `make signoff` in a clean clone of this
+repository; its results are in runs/013-release.rst, the open items in
+`signoff/pending`.
 
-What is open: the routed clock nets, which come out much slower than the tree
-was built for (384.6 ps of skew after global route, run 011), and with them
-timing closure; detailed routing, GDS and every layout, timing and deck check
-of a whole sign-off run (each listed in `signoff/pending`, with the project's
-own checks on the final layout); RTL freeze, which waits for the routed
-timing; the window
-bound at `LANES` = 8 for a scaled row that reuses a window (18 edges); the
-leakage recovery ECO; the cache's look-ahead probe, which is not built (only a
-unit's first misses wait for it). The planned size of about 50,000 cells was
-low: the block as specified needs about 95,000 at four lanes, and fewer lanes
-cannot meet the throughput target (doc/specification.rst, Cell count).
-`LANES` = 8 works but is slower than 4 as built (3,773.5 cycles per unit).
-CI takes 27 minutes against the 20-minute aim.
+**RTL freeze** is declared at commit 6c9d20c, the RTL of run 013. From then on
+an RTL change needs a reason from a report, a review or a failing test, and the
+floorplan outline stays: die 424.152 x 109.080 um (46,266 um2), core 421.848 x
+106.920 um (45,104 um2).
+
+What is closed: the specification, interface and design review; the reference
+model and cases; the RTL of every unit at full size; the self-checking bench
+with all twelve runs passing; mutants and coverage in CI; the two Murphi
+models of the cache (`make model` passes); constraints by mode; the flow from
+synthesis to GDS; the project's own checks (window latency and lookup, scan
+shift, four-state reset check, utilization, clock tree, Vt mix), each seen to
+fail on a damaged input and each run by `make signoff`.
+
+What is open: timing closure after routing (the routed clock leaves are still
+slower than the tree is built for, and hold is not closed); the timing ECO on
+the routed database (flow/eco.tcl), whose incremental route did not work on
+the layout of run 012 and which is therefore not on the path to sign-off; the
+bound on `rst_n`, which the port budget's reference latency already uses up
+(`signoff/pending`); the window bound at `LANES` = 8 for a scaled row that
+reuses a window (18 edges); the leakage recovery ECO; the cache's look-ahead
+probe, which is not built. The planned size of about 50,000 cells was low: the
+block as specified needs about 95,000 at four lanes, and fewer lanes cannot
+meet the throughput target (doc/specification.rst, Cell count). `LANES` = 8
+works but is slower than 4 as built (3,773.5 cycles per unit). CI takes about
+30 minutes against the 20-minute aim.
 
 ## Layout of the repository
 
