@@ -1323,8 +1323,9 @@ spread over the whole strip (10.9 mV on average), and its deck also flagged the
 stacks' tall M6 landing pads (rule M6.W.2, 105 markers). The grid now has the
 M7 straps of the table, joined to M6 and M8 by via arrays (V6 at a 78 nm cut
 pitch, V7 and V8 at 114 nm), which gives 780 M6-M7 and 234 M7-M8 arrays a net
-in place of the 150 single-cut stacks. The drop of the block comes from the
-power-grid analysis at sign-off.
+in place of the 150 single-cut stacks. With them the whole sign-off run of
+run 013 measured 0.85% (5.96 mV) on VDD and 0.93% (6.52 mV) on VSS at
+71.3 mW, and its deck judged no marker.
 
 Timing of a flat block
 ~~~~~~~~~~~~~~~~~~~~~~

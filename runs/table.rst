@@ -115,3 +115,21 @@ before the tree. Hold before the tree is not a target.
      - 0
      - not routed
      - 27,532 (61.0%)
+   * - 012
+     - placed database of commit 58de668, flow of c4f722c
+     - detailed route (1 marker), GDS, whole sign-off FAIL
+     - -158.1 (SS, extracted)
+     - -5,054
+     - -241.2 (SS), -193.7 (FF)
+     - 0
+     - 105 M6.W.2 markers
+     - 27,625 (61.6%)
+   * - 013
+     - commit 6c9d20c RTL, ``make signoff`` in a clean clone (flow to 8fb4af7)
+     - detailed route (1 marker), GDS, whole sign-off FAIL on stale pending rows; open: routing, slack, clocks, electrical
+     - -165.0 (SS, extracted)
+     - -20,870
+     - +1.2 (SS), -29.6 (TT), -49.9 (FF)
+     - 0
+     - none judged
+     - 28,254 (63.0%)

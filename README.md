@@ -9,31 +9,38 @@ lanes, and blends them into the held prediction. It is hardened as one flat
 ASAP7 macro at 1.125 GHz with nine SRAMs. Both pipes of the decoder use the
 same macro.
 
-<img src="runs/placed.png" width="640" alt="placed obmc: nine SRAM columns along the north edge">
+<img src="runs/013/routed.png" width="640" alt="routed obmc, M2 to M7: SRAM columns along the north edge, M7 power straps">
 
-Placed block (run 009): 421.8 x 106.9 um core, 58% utilization, SRAM columns
-along the north edge, the register slave and scanner at the west end, the
-buffer SRAMs at the east end.
+Routed block (run 013, M2 to M7 drawn): 421.8 x 106.9 um core, 63%
+utilization, SRAM columns along the north edge, the register slave and
+scanner at the west end, the buffer SRAMs at the east end. The placement
+picture is runs/placed.png.
 
 ## Targets
 
-Figures are from commit 58de668 (clean-checkout CI, runs/010) unless a row says otherwise; the clock tree rows are from run 011 on the placed database of that commit (commit 61fde2c scripts).
+Figures are from run 013: `make signoff` in a clean clone, RTL of commit
+6c9d20c, flow of commit 8fb4af7 (runs/013-release.rst), unless a row says
+otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained 64x64 unit, both passes | 2,400 cycles | 2,240 | bench workload run (runs/010) |
-| Lone 64x64 unit (reported, no limit) | | 2,514 cycles | same run |
-| Window read to blended write | 16 cycles | 13 edges at `LANES` 2, 4 and 8; a reused window at `LANES` 8 (scaled) 18 edges, a miss | `make pipeline-check` at commit 65fefff |
-| Tag lookup and hit decision | 1 cycle | every answer in the next cycle, against a shadow tag table | `make pipeline-check` at commit 65fefff |
-| Setup at SS in mode func, placed | -44 ps (placed target) | -25.2 ps (TNS -1,054.6 ps), ideal clocks | runs/010 |
-| Setup at SS in mode shift, placed | 0 ps | +699.0 ps | runs/010 |
-| Setup and hold after the clock tree, func | 0 ps | setup -121.8 ps on 15 endpoints at SS, hold +6.9 ps at FF (placement parasitics) | runs/011 |
-| Setup and hold after routing, every mode and corner | 0 ps | not routed in detail yet; at global route, after setup repair, -156.7 ps (TNS -5,305.5 ps) at SS and hold -218.5 ps, because the routed clock nets give 384.6 ps of skew | runs/011 |
-| SLVT cells after recovery | at most 32% | not built | |
-| RVT cells after recovery | at least 35% | not built | |
-| Static IR drop per rail | 2% | not run (estimate in the specification: under 0.3%) | |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | runs/010 |
-| Coverage | 90% lines and branches | 99.36%, 98.95% | runs/010 |
+| Sustained 64x64 unit, both passes | 2,400 cycles | 2,237.5 | sign-off bench, run 013 |
+| Lone 64x64 unit (reported, no limit) | | 2,517 cycles | same run |
+| Window read to blended write | 16 cycles | 13 edges at `LANES` 2, 4 and 8; a reused window at `LANES` 8 (scaled) 18 edges, a miss | `make pipeline-check`, run 013 |
+| Tag lookup and hit decision | 1 cycle | every answer in the next cycle, against a shadow tag table | `make pipeline-check`, run 013 |
+| Setup, func, after routing | 0 ps | -165.0 ps at SS (696 endpoints, TNS -20.87 ns), +13.8 at TT, +93.9 at FF | run 013 |
+| Hold, func and shift, after routing | 0 ps | +1.2 ps at SS, -29.6 at TT (6 endpoints), -49.9 at FF (62) | run 013 |
+| Setup, shift, after routing | 0 ps | +625.0 ps at SS | run 013 |
+| Clock pin slew at TT | 60 ps | 185.1 ps, 152 of 18,939 pins over | run 013 |
+| Port register spread from the mean | 44.45 ps | 93.8 ps at SS, 4 of 690 registers over | run 013 |
+| Router markers | 0 | 1 (M4 spacing at an SRAM pin edge) | run 013 |
+| Deck | no class beyond a stock block's | none judged | run 013 |
+| Static IR drop per rail | 2% | 0.85% VDD, 0.93% VSS | run 013 |
+| Utilization (specification's definition) | 70% | 62.64% | `make utilization`, run 013 |
+| SLVT cells after recovery | at most 32% | 8.25% before recovery (no recovery yet) | `make vt-mix`, run 013 |
+| RVT cells after recovery | at least 35% | 81.51% before recovery | same |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | run 013 |
+| Coverage | 90% lines and branches | 99.50%, 99.12% | run 013 |
 
 ## Status
 
@@ -47,8 +54,12 @@ bits that the interface fixes or ignores (listed with reasons), an unbuffered
 shift enable, clock leaf nets routed on M2 and M3, a power grid whose top
 straps barely reached the mesh (4.70% drop) and whose via stacks broke a deck
 rule. The second pass (run 013) is `make signoff` in a clean clone of this
-repository; its results are in runs/013-release.rst, the open items in
-`signoff/pending`.
+repository. Its sign-off run printed SIGNOFF FAIL, but every group under
+"failed" failed only because it passed under a pending row of run 012; the
+misses that remain are routing (one marker), slack, clocks and electrical, now
+the only rows of `signoff/pending` beside the window bound. `make signoff`
+exited 2, on that verdict and on the listed `pipeline-check` miss. Details in
+runs/013-release.rst; the sign-off figures are recorded in runs/signoff.csv.
 
 **RTL freeze** is declared at commit 6c9d20c, the RTL of run 013. From then on
 an RTL change needs a reason from a report, a review or a failing test, and the
@@ -90,7 +101,7 @@ works but is slower than 4 as built (3,773.5 cycles per unit). CI takes about
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS scripts |
 | `scripts/` | the floorplan and scan check, layout reports, gate-level netlist tools |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | run table, run records and the placement picture |
+| `runs/` | run table, run records, report excerpts, the placement and routed pictures, recorded sign-off figures |
 
 ## Tools
 
@@ -103,8 +114,9 @@ also needs `rumur` (Debian package).
 
 | Command | What it does |
 |---|---|
-| `make signoff` | the whole flow to GDS, the whole sign-off run and the project's own checks (hours; outside CI) |
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks beside the flow through detailed placement, then the early sign-off and the floorplan check (27 minutes from a clean checkout, runs/010) |
+| `make signoff` | the whole flow to GDS, the whole sign-off run and, beside it, the project's own checks (about 3.5 hours on 8 threads; outside CI; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks beside the flow through detailed placement, then the early sign-off and the floorplan check (about 30 minutes from a clean checkout) |
+| `make eco` | the timing ECO on the routed database (not on the path to sign-off: its incremental route did not work on run 012's layout) |
 | `make model` | the Murphi models, with the configurations that must fail |
 | `make bench` | the twelve bench runs outside sign-off |
 | `make bench-lanes` | short bench runs at `LANES` = 2 and 8 |
