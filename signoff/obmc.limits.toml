@@ -110,3 +110,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_obmc64_cycles"
 max = 2400
+
+# Outline fixed at RTL freeze: die 424.152 x 109.080 um
+[[goal]]
+figure = "die_area_um2"
+max = 46300
