@@ -122,8 +122,8 @@ No requirement was eased.
    * - R12
      - ``CTRL.halt`` reached the core only with the configuration copy at a frame
        start. Halted in mid-frame, the core went on fetching, a run of hits made
-       the AXI idle status read 1, and a reset then dropped a read that the
-       probe had just issued.
+       the AXI idle status read 1, and a reset then dropped a read that a
+       lookup miss had just issued.
      - high
      - ``CTRL.halt`` crosses through a synchronizer of its own, and
        ``STATUS.halted`` is 1 only once the core has seen the halt, stopped

@@ -198,8 +198,8 @@ Sequencer to reference cache
 Lookup. The sequencer drives ``lk_valid`` and ``lk_key[25:0]``
 = {reference - 1 (3), plane (2), row (13), line column (8)} from its key
 register in cycle ``c``. Line A of a step is looked up in ``T - 2`` and line B, if the step
-needs one, in ``T - 1``. ``lk_probe`` is held low, and the cache ignores it,
-since a probe would start a fill like any other lookup. The cache compares the
+needs one, in ``T - 1``. Misses are fetched on demand. The lookup that finds
+a line absent starts its fill, and no probe runs ahead of the steps. The cache compares the
 four ways of set {row[3:0], line column[1:0]} in cycle ``c`` and registers the
 answer, valid in cycle ``c + 1``. The key register also drives ``lk_set``, four
 copies of the set index, one for each way's tag multiplexer, because the six
@@ -253,6 +253,19 @@ same line and allocates another way for a different one. Without this bypass
 the lookup would see the way still free and allocate it a second time. A
 lookup in the cycle after a fill's last write still sees the line as pending
 and answers none, never a miss.
+
+Tag groups. The 64 sets are built as eight groups of eight (set index bits
+5:3 select the group). The state of each set and each tag key are clocked
+through clock gates of their own, and an enable is timed against the gate's
+clock pin, which arrives ahead of the flops' clock pins. So the enables of a
+group come only from registers of that group: its own reset copy, and copies
+of the registered allocation and completion that are loaded from the same
+inputs on the same edge as the shared registers. A group's invalidation is
+``inv_req`` with the group's copies of ``inv_done`` and of the registered
+allocation and a flag of busy fill slots, in the same cycle as the shared
+invalidation. In run 013, with shared registers driving the enables of all 64
+sets, the paths from the cache's reset copy to these enables missed setup at
+SS by 165.0 ps.
 
 Fill timing. The slot waits for the address pipeline, which takes one request
 at a time through four registers (key, base and stride, row product and base
@@ -520,7 +533,9 @@ AR handshake, let a fill write override a read, set a line valid one beat
 early, or invalidate with fills in flight. As each allocation enters the tag
 array, it checks that the way is not pending and that no other way of the set
 holds the same tag, and it passes only if some lookup allocated in the cycle
-after an allocation of its set. An RTL variant without the bypass fails there
+after an allocation of its set. In every cycle it also checks that each tag
+group's copies of the allocation, the completion and the invalidation equal
+the shared ones. An RTL variant without the bypass fails there
 and in the taps.
 
 Clocks, resets and test
@@ -534,13 +549,14 @@ Datapath registers, SRAM contents and the tag array's keys are not.
 The synchronizer has two stages, and each stage but the last feeds only the
 next. The second stage closes the six ready and valid outputs directly, so the
 ports still shut on the second edge at which ``rst_n`` is sampled low. A
-distribution stage of twelve flops follows, which all take the second stage's
+distribution stage of twenty flops follows, which all take the second stage's
 output on the same edge, so the units are reset from the third edge and leave
-reset together on the third edge after ``rst_n`` is sampled high. Each copy
-drives one group: the three input
+reset together on the third edge after ``rst_n`` is sampled high. Twelve of
+the copies drive one group each: the three input
 skids, the AXI port handshakes, the output skid, and the resets of the register
 slave's core side, the scanner, the sequencer, the cache, the interpolator,
-the blender and the prediction buffer. A single second-stage flop drove the
+the blender and the prediction buffer. The other eight reset the cache's tag
+array, one copy for each group of eight sets. A single second-stage flop drove the
 whole tree of about 19,000 flops and the port gates behind it, and missed
 timing at placement (runs 007 and 008); twelve copies in the second stage
 itself broke the synchronizer's structure, since its first stage then fed
@@ -1414,7 +1430,7 @@ Each unit has its own test:
    * - sequencer
      - ``LANES`` = 2, 4 and 8, two scenarios each (eight worst-case units, and 15 units of mixed blocks), with behavioural stand-ins of the cache and buffer and the hazard assertions
    * - reference cache
-     - ``LANES`` = 2, 4 and 8, random steps, probes and AXI traffic, as described under Reference cache protocol, after a directed walk of every set with pending and valid ways that checks each victim against the replacement rule. ``make unit-refcache-mutant`` runs it on two mutated copies of the cache, which it must fail
+     - ``LANES`` = 2, 4 and 8, random steps, lookups in spare slots and AXI traffic, as described under Reference cache protocol, after a directed walk of every set with pending and valid ways that checks each victim against the replacement rule. ``make unit-refcache-mutant`` runs it on two mutated copies of the cache, which it must fail
    * - interpolator and blender
      - the two units together at ``LANES`` = 2, 4 and 8, driven cycle by cycle with 1,500 random steps from a golden model of the filters and the mask
    * - prediction buffer

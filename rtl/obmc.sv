@@ -76,7 +76,8 @@ module obmc #(
   output logic [15:0] scan_out
 );
 
-  // Core reset copies, one per port group or unit
+  // Core reset copies, one per port group or unit, and eight for the groups of
+  // the cache's tag array
   localparam int RESET_CMD = 0;
   localparam int RESET_MI = 1;
   localparam int RESET_PRED = 2;
@@ -89,7 +90,8 @@ module obmc #(
   localparam int RESET_BLENDER = 9;
   localparam int RESET_BUFFER = 10;
   localparam int RESET_OUT = 11;
-  localparam int RESET_COPIES = 12;
+  localparam int RESET_TAGS = 12;
+  localparam int RESET_COPIES = 20;
 
   logic [RESET_COPIES-1:0] reset;
   // Ready and valid outputs are closed by the synchronizer's second stage, on
@@ -150,7 +152,6 @@ module obmc #(
 
   // Lookup, bank read and aligner control
   logic lk_valid;
-  logic lk_probe;
   logic [25:0] lk_key;
   logic [3:0][5:0] lk_set;
   logic lk_hit;
@@ -372,7 +373,6 @@ module obmc #(
     .cfg_width_m1(cfg_width_m1),
     .cfg_height_m1(cfg_height_m1),
     .lk_valid(lk_valid),
-    .lk_probe(lk_probe),
     .lk_key(lk_key),
     .lk_set(lk_set),
     .lk_hit(lk_hit),
@@ -428,10 +428,10 @@ module obmc #(
   ) u_refcache (
     .clk(clk),
     .reset(reset[RESET_CACHE]),
+    .tag_reset(reset[RESET_TAGS +: 8]),
     .port_reset(reset[RESET_AXI]),
     .test_enable(test_enable),
     .lk_valid(lk_valid),
-    .lk_probe(lk_probe),
     .lk_key(lk_key),
     .lk_set(lk_set),
     .lk_hit(lk_hit),

@@ -14,12 +14,12 @@ module obmc_refcache #(
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic [7:0] tag_reset,
   input  logic port_reset,
   input  logic test_enable,
 
   // Lookup
   input  logic lk_valid,
-  input  logic lk_probe,
   input  logic [25:0] lk_key,
   input  logic [3:0][5:0] lk_set,
   output logic lk_hit,
@@ -75,10 +75,9 @@ module obmc_refcache #(
   output logic stray
 );
 
-  // Probes start fills like any lookup, so the cache needs no probe flag.
-  // Only bit 1 of rresp tells an error.
-  logic [1:0] unused_inputs;
-  assign unused_inputs = {lk_probe, axi_rresp[0]};
+  // Only bit 1 of rresp tells an error
+  logic unused_rresp;
+  assign unused_rresp = axi_rresp[0];
 
   // Tag table
   logic [19:0] tag_key [64][4];
@@ -88,6 +87,7 @@ module obmc_refcache #(
 
   // Fill table
   logic [3:0] fill_busy;
+  logic [3:0] fill_busy_next;
   logic [3:0] fill_waiting;
   logic [3:0] fill_outstanding;
   logic [1:0] fill_received [4];
@@ -247,8 +247,6 @@ module obmc_refcache #(
   logic [5:0] complete_set;
   logic [1:0] complete_way;
   logic completed;
-  logic [5:0] completed_set;
-  logic [1:0] completed_way;
   logic [1:0] completed_slot;
   logic [7:0] fill_address;
   logic [3:0] fill_write;
@@ -286,8 +284,6 @@ module obmc_refcache #(
   end
 
   always_ff @(posedge clk) begin
-    completed_set <= complete_set;
-    completed_way <= complete_way;
     completed_slot <= head_id;
   end
 
@@ -304,81 +300,124 @@ module obmc_refcache #(
     end
   end
 
-  // Tag state, one clock gate per set and one per key
-  for (genvar s = 0; s < 64; s++) begin : g_set
-    logic allocate_here;
-    logic complete_here;
-    logic state_clk;
-    logic [3:0] valid_next;
-    logic [3:0] pending_next;
+  // Tag state in eight groups of eight sets, one clock gate per set and one
+  // per key. Each group takes its own reset copy and its own copies of the
+  // registered allocation and completion, from the same D as the shared
+  // registers, because a gate enable is timed to the gate's early clock pin
+  // and shared registers driving all 64 sets could not meet it.
+  for (genvar g = 0; g < 8; g++) begin : g_group
+    logic allocated_replica;
+    logic [5:0] allocated_set_replica;
+    logic [1:0] allocated_way_replica;
+    logic completed_replica;
+    logic [5:0] completed_set_replica;
+    logic [1:0] completed_way_replica;
+    logic inv_done_replica;
+    logic fills_busy_replica;
+    logic invalidate_here;
 
-    assign allocate_here = allocated & (allocated_set == 6'(s));
-    assign complete_here = completed & (completed_set == 6'(s));
-
-    always_comb begin
-      valid_next = tag_valid[s];
-      pending_next = tag_pending[s];
-      for (int w = 0; w < 4; w++) begin
-        if (allocate_here && allocated_way == 2'(w)) begin
-          valid_next[w] = 1'b0;
-          pending_next[w] = 1'b1;
-        end
-        if (complete_here && completed_way == 2'(w)) begin
-          valid_next[w] = 1'b1;
-          pending_next[w] = 1'b0;
-        end
-      end
-      if (invalidate) begin
-        valid_next = 4'b0000;
-      end
-    end
-
-    obmc_clock_gate u_state_gate (
-      .clk(clk),
-      .enable(reset | invalidate | allocate_here | complete_here),
-      .test_enable(test_enable),
-      .gated_clk(state_clk)
-    );
-
-    logic [3:0] valid;
-    logic [3:0] pending;
-    logic [1:0] pointer;
-
-    always_ff @(posedge state_clk) begin
-      if (reset) begin
-        valid <= 4'b0000;
-        pending <= 4'b0000;
-        pointer <= 2'd0;
+    always_ff @(posedge clk) begin
+      if (tag_reset[g]) begin
+        allocated_replica <= 1'b0;
+        completed_replica <= 1'b0;
+        inv_done_replica <= 1'b0;
+        fills_busy_replica <= 1'b0;
       end else begin
-        valid <= valid_next;
-        pending <= pending_next;
-        if (allocate_here) begin
-          pointer <= allocated_way + 2'd1;
-        end
+        allocated_replica <= allocate;
+        completed_replica <= complete;
+        inv_done_replica <= invalidate;
+        fills_busy_replica <= |fill_busy_next;
       end
     end
 
-    assign tag_valid[s] = valid;
-    assign tag_pending[s] = pending;
-    assign tag_pointer[s] = pointer;
+    always_ff @(posedge clk) begin
+      allocated_set_replica <= lookup_set;
+      allocated_way_replica <= victim;
+      completed_set_replica <= complete_set;
+      completed_way_replica <= complete_way;
+    end
 
-    for (genvar w = 0; w < 4; w++) begin : g_way
-      logic key_clk;
+    // Equal to invalidate in every cycle, with the busy fill slots registered
+    // as one bit
+    assign invalidate_here = inv_req & ~inv_done_replica & ~fills_busy_replica & ~allocated_replica;
 
-      obmc_clock_gate u_key_gate (
+    for (genvar k = 0; k < 8; k++) begin : g_set
+      localparam int s = 8 * g + k;
+
+      logic allocate_here;
+      logic complete_here;
+      logic state_clk;
+      logic [3:0] valid_next;
+      logic [3:0] pending_next;
+
+      assign allocate_here = allocated_replica & (allocated_set_replica == 6'(s));
+      assign complete_here = completed_replica & (completed_set_replica == 6'(s));
+
+      always_comb begin
+        valid_next = tag_valid[s];
+        pending_next = tag_pending[s];
+        for (int w = 0; w < 4; w++) begin
+          if (allocate_here && allocated_way_replica == 2'(w)) begin
+            valid_next[w] = 1'b0;
+            pending_next[w] = 1'b1;
+          end
+          if (complete_here && completed_way_replica == 2'(w)) begin
+            valid_next[w] = 1'b1;
+            pending_next[w] = 1'b0;
+          end
+        end
+        if (invalidate_here) begin
+          valid_next = 4'b0000;
+        end
+      end
+
+      obmc_clock_gate u_state_gate (
         .clk(clk),
-        .enable(allocate_here & (allocated_way == 2'(w))),
+        .enable(tag_reset[g] | invalidate_here | allocate_here | complete_here),
         .test_enable(test_enable),
-        .gated_clk(key_clk)
+        .gated_clk(state_clk)
       );
 
-      logic [19:0] key;
+      logic [3:0] valid;
+      logic [3:0] pending;
+      logic [1:0] pointer;
 
-      always_ff @(posedge key_clk) begin
-        key <= allocated_tag;
+      always_ff @(posedge state_clk) begin
+        if (tag_reset[g]) begin
+          valid <= 4'b0000;
+          pending <= 4'b0000;
+          pointer <= 2'd0;
+        end else begin
+          valid <= valid_next;
+          pending <= pending_next;
+          if (allocate_here) begin
+            pointer <= allocated_way_replica + 2'd1;
+          end
+        end
       end
 
-      assign tag_key[s][w] = key;
+      assign tag_valid[s] = valid;
+      assign tag_pending[s] = pending;
+      assign tag_pointer[s] = pointer;
+
+      for (genvar w = 0; w < 4; w++) begin : g_way
+        logic key_clk;
+
+        obmc_clock_gate u_key_gate (
+          .clk(clk),
+          .enable(allocate_here & (allocated_way_replica == 2'(w))),
+          .test_enable(test_enable),
+          .gated_clk(key_clk)
+        );
+
+        logic [19:0] key;
+
+        always_ff @(posedge key_clk) begin
+          key <= allocated_tag;
+        end
+
+        assign tag_key[s][w] = key;
+      end
     end
   end
 
@@ -445,6 +484,8 @@ module obmc_refcache #(
 
     assign allocate_here = allocated & (allocated_slot == 2'(i));
 
+    assign fill_busy_next[i] = allocate_here | (fill_busy[i] & ~(completed & (completed_slot == 2'(i))));
+
     always_ff @(posedge clk) begin
       if (reset) begin
         fill_busy[i] <= 1'b0;
@@ -452,11 +493,9 @@ module obmc_refcache #(
         fill_outstanding[i] <= 1'b0;
         fill_received[i] <= 2'd0;
       end else begin
+        fill_busy[i] <= fill_busy_next[i];
         if (allocate_here) begin
-          fill_busy[i] <= 1'b1;
           fill_waiting[i] <= 1'b1;
-        end else if (completed && completed_slot == 2'(i)) begin
-          fill_busy[i] <= 1'b0;
         end
         if (start && start_id == 2'(i)) begin
           fill_waiting[i] <= 1'b0;

@@ -23,8 +23,8 @@ module obmc_reset_sync #(
 
   assign ports_closed = second_stage;
 
-  // Distribution stage, one flop per port group or unit, so that no flop
-  // drives the whole reset tree. Every copy takes the second stage on the
+  // Distribution stage, one flop per port group, unit or tag group, so that
+  // no flop drives the whole reset tree. Every copy takes the second stage on the
   // same edge. Synthesis keeps registers named *replica* apart, because it
   // would otherwise merge the equal copies into one.
   for (genvar i = 0; i < COPIES; i++) begin : g_copy

@@ -39,7 +39,6 @@ module obmc_seq_walk #(
 
   // Reference cache
   output logic lk_valid,
-  output logic lk_probe,
   output logic [25:0] lk_key,
   output logic [3:0][5:0] lk_set,
   input  logic lk_hit,
@@ -631,8 +630,6 @@ module obmc_seq_walk #(
 
     assign lk_set[w] = set_replica;
   end
-
-  assign lk_probe = 1'b0;
 
   // Bank reads in the issue cycle
   always_comb begin

@@ -1,5 +1,5 @@
 // Unit test of the reference cache alone: a directed victim test of each set,
-// then random steps, probes and AXI traffic
+// then random steps, spare lookups and AXI traffic
 `timescale 1ns/1ps
 module refcache_tb;
 
@@ -15,7 +15,6 @@ module refcache_tb;
 
   // Ports
   logic lk_valid;
-  logic lk_probe;
   logic [25:0] lk_key;
   logic lk_hit;
   logic lk_miss;
@@ -62,10 +61,10 @@ module refcache_tb;
   ) dut (
     .clk(clk),
     .reset(reset),
+    .tag_reset({8{reset}}),
     .port_reset(reset),
     .test_enable(1'b0),
     .lk_valid(lk_valid),
-    .lk_probe(lk_probe),
     .lk_key(lk_key),
     .lk_set({4{lk_key[11:8], lk_key[1:0]}}),
     .lk_hit(lk_hit),
@@ -287,8 +286,8 @@ module refcache_tb;
   bit issue;
   int steps_done = 0;
   int retries = 0;
-  int probes = 0;
-  bit probe_slot;
+  int spare_lookups = 0;
+  bit spare_slot;
   bit halt_before = 1'b0;
   bit inv_before = 1'b0;
   bit directed = 1'b0;
@@ -362,13 +361,11 @@ module refcache_tb;
     next_step = step;
     if (reset) begin
       lk_valid <= 1'b0;
-      lk_probe <= 1'b0;
       issued_valid <= 1'b0;
       phase <= 0;
     end else begin
       lk_valid <= 1'b0;
-      lk_probe <= 1'b0;
-      probe_slot = 1'b1;
+      spare_slot = 1'b1;
 
       if (halt_before && lk_miss) begin
         fail("miss answered while halted");
@@ -402,14 +399,14 @@ module refcache_tb;
           end
           lk_valid <= 1'b1;
           lk_key <= next_step.first;
-          probe_slot = 1'b0;
+          spare_slot = 1'b0;
           next_phase = 1;
         end
       end else if (phase == 1) begin
         if (step.two_lines) begin
           lk_valid <= 1'b1;
           lk_key <= step.second;
-          probe_slot = 1'b0;
+          spare_slot = 1'b0;
         end
         next_phase = 2;
       end else if (phase == 2) begin
@@ -423,12 +420,11 @@ module refcache_tb;
         lk_key <= directed_key;
       end
 
-      // Probes use free lookup slots
-      if (probe_slot && !directed && !inv_req && $urandom_range(0, 2) == 0) begin
+      // Lookups of no step in free slots
+      if (spare_slot && !directed && !inv_req && $urandom_range(0, 2) == 0) begin
         lk_valid <= 1'b1;
-        lk_probe <= 1'b1;
         lk_key <= random_key($urandom_range(0, 1));
-        probes++;
+        spare_lookups++;
       end
     end
   end
@@ -523,6 +519,25 @@ module refcache_tb;
       lookups_behind_allocation++;
       if (dut.allocate) begin
         allocations_behind_allocation++;
+      end
+    end
+  end
+
+  // Every tag group's copies of the allocation and of the invalidation agree
+  // with the shared registers
+  for (genvar g = 0; g < 8; g++) begin : g_group_check
+    always @(posedge clk) begin
+      if (!reset) begin
+        if ({dut.g_group[g].allocated_replica, dut.g_group[g].allocated_set_replica, dut.g_group[g].allocated_way_replica} !==
+            {dut.allocated, dut.allocated_set, dut.allocated_way}) begin
+          fail($sformatf("tag group %0d: allocation copy differs", g));
+        end
+        if (dut.g_group[g].completed_replica !== dut.completed) begin
+          fail($sformatf("tag group %0d: completion copy differs", g));
+        end
+        if (dut.g_group[g].invalidate_here !== dut.invalidate) begin
+          fail($sformatf("tag group %0d: invalidation differs", g));
+        end
       end
     end
   end
@@ -863,8 +878,8 @@ module refcache_tb;
     ar_seen += ar_before_reset;
     error_beats += error_before_reset;
     stray_beats += stray_before_reset;
-    $display("LANES %0d: %0d steps, %0d retries, %0d probes, %0d ARs, %0d beats, %0d error beats, %0d stray beats, %0d cycles with rready low, %0d frame starts, %0d core resets",
-             LANES, steps_done, retries, probes, ar_seen, beats_taken, error_beats, stray_beats, rready_low_cycles, frames, resets);
+    $display("LANES %0d: %0d steps, %0d retries, %0d spare lookups, %0d ARs, %0d beats, %0d error beats, %0d stray beats, %0d cycles with rready low, %0d frame starts, %0d core resets",
+             LANES, steps_done, retries, spare_lookups, ar_seen, beats_taken, error_beats, stray_beats, rready_low_cycles, frames, resets);
     $display("%0d cycles with a dropped beat waiting on an allocated ID", stray_behind_fill);
     $display("%0d lookups of a set allocated in the cycle before, %0d of them allocating", lookups_behind_allocation,
              allocations_behind_allocation);

@@ -34,7 +34,7 @@ unit-refcache-mutant:
 	  mkdir -p $$dir; \
 	  case $$mutant in \
 	    victim_open) edit="s/if (open_ways\[candidate\]) begin/if (0) begin/" ;; \
-	    completion_way0) edit="s/if (complete_here && completed_way == 2'(w)) begin/if (complete_here \&\& (s == 26 \&\& w == 0 ? !completed_way[0] : completed_way == 2'(w))) begin/" ;; \
+	    completion_way0) edit="s/if (complete_here && completed_way_replica == 2'(w)) begin/if (complete_here \&\& (s == 26 \&\& w == 0 ? !completed_way_replica[0] : completed_way_replica == 2'(w))) begin/" ;; \
 	  esac; \
 	  sed "$$edit" rtl/obmc_refcache.sv > $$dir/obmc_refcache.sv; \
 	  diff rtl/obmc_refcache.sv $$dir/obmc_refcache.sv | grep '^>'; \

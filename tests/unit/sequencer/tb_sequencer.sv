@@ -47,7 +47,6 @@ module tb_sequencer;
   logic inv_req;
   logic inv_done = 1'b0;
   logic lk_valid;
-  logic lk_probe;
   logic [25:0] lk_key;
   logic [3:0][5:0] lk_set;
   logic lk_hit = 1'b0;
