@@ -6,8 +6,8 @@ create_clock -name hclk -period 5000 [get_ports hclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Shift: every scan flop takes SI
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free here, so its buffer tree to every scan flop is timed at the shift period.
+# Mode func holds it at 0.
 # Test mode: every clock gate open
 set_case_analysis 1 [get_ports test_mode]
 # Core reset released while shifting, so the reset synchronizer holds still

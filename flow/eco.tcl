@@ -1,11 +1,12 @@
-# Timing ECO on the routed database: hold at FF and setup at SS repaired on extracted parasitics,
-# only the new and resized cells legalized, their nets routed again.
-# Not on the path to sign-off yet: tried on the routed database of run 012 with hold repair alone,
-# its detailed route stood at 1,368,965 markers 30% into the first pass and was stopped (runs/013).
+# Timing ECO on the routed database: repair on extracted parasitics, new and resized cells legalized with
+# every other cell locked, then the detailed route again from the updated guides.
+#
+# Only the wires of changed nets were destroyed in the first trials, on the routed database of run 012:
+# with setup and electrical repair the router crashed (checkConnectivity break), and with hold repair
+# alone it stood at 1,368,965 markers 30% into its first pass (runs/013). Here every signal wire is
+# destroyed and the router starts again from the guides, which incremental global route keeps current.
 source flow/setup.tcl
-source flow/scan_enable.tcl
 source flow/clock_report.tcl
-source flow/gate_exceptions.tcl
 set report_dir $route_dir/reports
 file mkdir $report_dir
 open_stage $build_dir/routed.odb
@@ -24,19 +25,14 @@ proc extract {stem} {
 extract eco.before
 set ::clock_tree_built 1
 read_mode func
-untime_scan_enable
-restate_gate_exceptions $clock_period_ps
 set_dont_use $dont_use
+report_clock_tree eco.before
 stage_report eco.before
 
 # Cells and masters before the repair
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
-# At most 16 iterations of the detailed router: in run 012 it reached its last marker in the 6th
-# and held it through the 58 more that the flow's limit of 64 allowed; the timing ECO routes the nets
-# of the last markers again.
-set drt_route_iterations 16
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 global_route -start_incremental
 repair_design
@@ -59,47 +55,25 @@ puts "eco: [llength $changed] new or resized cells"
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/eco.groute.rpt
 
-# The nets of those cells lose their wires and are routed again.
-set nets {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-    }
-}
-# So do the nets of the detailed route's last violations, which the router may clear on a fresh start.
-set marked 0
-if {[file exists $report_dir/route.drc.rpt]} {
-    set handle [open $report_dir/route.drc.rpt]
-    foreach name [regexp -all -inline {net:(\S+)} [read $handle]] {
-        if {[string match net:* $name]} continue
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net; incr marked }
-    }
-    close $handle
-}
-puts "eco: $marked nets of router violations routed again"
-foreach net [dict values $nets] {
+set nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr nets }
 }
-puts "eco: [dict size $nets] nets routed again"
-global_route -end_incremental
+puts "eco: wires of $nets nets removed"
 detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter $drt_route_iterations -verbose 1
 write_db $build_dir/eco.odb
 
-set violations 0
-if {[file exists $report_dir/eco.drc.rpt]} {
-    set violations [regexp -all -line {^\s*violation type} [read [set handle [open $report_dir/eco.drc.rpt]]]]
-    close $handle
-}
+set violations [router_markers $report_dir/eco.drc.rpt]
 puts "eco detailed route: $violations violations"
 set handle [open $report_dir/eco.summary.rpt w]
 puts $handle "eco cells: [llength $changed]"
-puts $handle "eco nets: [dict size $nets]"
 puts $handle "router violations: $violations"
 close $handle
 
 extract eco.after
+report_clock_tree eco.after
 stage_report eco.after

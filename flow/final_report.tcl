@@ -1,8 +1,6 @@
 # Timing and clocks of the final layout on extracted parasitics, at SS and FF
 source flow/setup.tcl
-source flow/scan_enable.tcl
 source flow/clock_report.tcl
-source flow/gate_exceptions.tcl
 set report_dir $route_dir/reports
 open_stage $build_dir/final.odb
 load_fast_corner
@@ -13,7 +11,5 @@ write_spef $route_dir/final.spef
 foreach scene {ss ff} { read_spef -corner $scene $route_dir/final.spef }
 set ::clock_tree_built 1
 read_mode func
-untime_scan_enable
-restate_gate_exceptions $clock_period_ps
 report_clock_tree final
 stage_report final

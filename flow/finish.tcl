@@ -2,7 +2,7 @@
 source flow/setup.tcl
 set report_dir $route_dir/reports
 file mkdir $report_dir
-open_stage $build_dir/routed.odb
+open_stage $build_dir/eco.odb
 
 filler_placement $fill_masters
 check_placement -verbose

@@ -109,7 +109,7 @@ foreach column $macro_plan {
                 $inst setPlacementStatus FIRM
                 lappend placed [$inst getName]
                 puts [format "macro %-8s %-40s %s at %.3f %.3f" $name [$inst getName] $orientation $x $y]
-                set top $y
+                set top [expr {$y - $stack_gap}]
             }
             dict set regions $name [list $x [expr {$x + $width}]]
             set x [expr {$x + [snap_up $width 0.216]}]

@@ -1,8 +1,6 @@
 # Global route, congestion by macro column, repair on global-route parasitics
 source flow/setup.tcl
-source flow/scan_enable.tcl
 source flow/clock_report.tcl
-source flow/gate_exceptions.tcl
 source flow/congestion.tcl
 set report_dir $route_dir/reports
 file mkdir $report_dir
@@ -15,8 +13,6 @@ set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_mode func
-untime_scan_enable
-restate_gate_exceptions $clock_period_ps
 set_dont_use $dont_use
 set block [ord::get_db_block]
 

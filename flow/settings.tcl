@@ -61,6 +61,11 @@ set min_row_width 14.0
 set tap_distance 25
 set tap_master TAPCELL_ASAP7_75t_R
 
+# Stacked SRAMs stand apart by this gap. Abutted, the wire to the upper SRAM's lowest M4 pin ran
+# along the lower SRAM's edge and left an M4 spacing marker there (runs 012 and 013). It is a whole
+# number of rows and of the 48 nm pin grid, and the macro halos cover it, so no row is cut into it.
+set stack_gap 2.16
+
 # Macro columns, west to east. Logic regions share the width that macros and channels leave, by weight.
 # A macro is found by name, and a bar separates alternative patterns.
 set macro_plan {
@@ -144,6 +149,7 @@ set cts_wire_layer M5
 set clock_estimate_layer M3
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_options {}
 # Leaf clusters small enough for a leaf net on M2 and M3
 set cts_cluster_size 12
 set cts_cluster_diameter 20
@@ -171,6 +177,11 @@ set grt_congestion_iterations 50
 set grt_hold_repair_limit 1500
 
 # Detailed route and finish
-set drt_end_iteration 64
+# At most 16 iterations of the detailed router: in run 012 it reached its last marker in the 6th
+# and held it through the 58 more that the flow's limit of 64 allowed.
+set drt_route_iterations 16
 set fill_masters {}
 foreach tag $vt_tags { lappend fill_masters FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }
+
+# A trial outside make may run the stage scripts into another build folder with some settings changed.
+if {[info exists ::env(FLOW_TRIAL)]} { source $::env(FLOW_TRIAL) }

@@ -23,13 +23,19 @@ proc read_mode {mode} {
     if {$unmatched} { error "constraints/$mode.sdc: $unmatched constraint(s) match nothing" }
     # The flow leaves the shift enable free in the functional mode, so that its net is buffered and
     # the shift paths get hold repair; held at 0, it was one unbuffered net on 18,939 scan flops
-    # (run 012). Sign-off reads the mode as written.
-    if {$mode eq "func"} { unset_case_analysis [get_ports scan_en] }
+    # (run 012). Its own paths are cut here: sign-off holds it at 0 in func and times its tree only in
+    # shift, at 5 ns. Timed at the functional period, that tree missed by up to 953 ps at placement
+    # and set the goals of every repair (run 013).
+    if {$mode eq "func"} {
+        unset_case_analysis [get_ports scan_en]
+        set_false_path -from [get_ports scan_en]
+    }
     source $platform/setRC.tcl
 }
 
 # Unconstrained endpoints and unclocked registers
-# Before stitching, a scan input that is still open is expected and left out.
+# Before stitching, a scan input that is still open is expected and left out. Scan enable pins are
+# left out too, since read_mode cuts the paths from scan_en in the flow's mode func.
 proc check_constraints {stage {open_scan_inputs 0}} {
     global report_dir
     sta::redirect_string_begin
@@ -52,6 +58,7 @@ proc check_constraints {stage {open_scan_inputs 0}} {
         }
         set listed 1
         if {$open_scan_inputs && [string match */SI [string trim $line]]} continue
+        if {[string match */SE [string trim $line]]} continue
         lappend kept "$header [string trim $line]"
     }
     puts "check_setup: [llength $kept] items, report in $report_dir/$stage.check_setup.rpt"
@@ -79,6 +86,15 @@ proc stage_report {stage} {
         report_wns -digits 1
         report_worst_slack -min -digits 1
     }
+}
+
+# Markers in a detailed router's report; no report means none
+proc router_markers {file} {
+    if {![file exists $file]} { return 0 }
+    set handle [open $file]
+    set count [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    return $count
 }
 
 proc save_picture {stage} {

@@ -5,7 +5,7 @@
 FLOW ?= build/flow
 OBMC ?= build/obmc
 ROUTE := $(FLOW)/route
-ROUTE_COMMON = flow/clock_report.tcl flow/gate_exceptions.tcl flow/scan_enable.tcl $(FLOW_COMMON)
+ROUTE_COMMON = flow/clock_report.tcl $(FLOW_COMMON)
 KLAYOUT := klayout -zz
 SIGNOFF := signoff
 
@@ -39,18 +39,15 @@ $(ROUTE)/route.sha: $(OBMC)/groute.odb FORCE
 $(OBMC)/routed.odb: $(ROUTE)/route.sha
 	$(call route_run,route,$(OPENROAD) flow/route_detail.tcl)
 
-# The timing ECO is not on the path to sign-off: on the routed database of run 012 its incremental
-# detailed route stood at 1,368,965 markers 30% into its first pass (1,593 hold buffers, 7,237 nets
-# routed again, 23.7 GB) and was stopped (runs/013).
 $(ROUTE)/eco.sha: $(OBMC)/routed.odb FORCE
 	@mkdir -p $(ROUTE)
 	$(call stamp,$(OBMC)/routed.odb flow/eco.tcl $(ROUTE_COMMON))
 $(OBMC)/eco.odb: $(ROUTE)/eco.sha
 	$(call route_run,eco,$(OPENROAD) flow/eco.tcl)
 
-$(ROUTE)/final.sha: $(OBMC)/routed.odb FORCE
+$(ROUTE)/final.sha: $(OBMC)/eco.odb FORCE
 	@mkdir -p $(ROUTE)
-	$(call stamp,$(OBMC)/routed.odb flow/finish.tcl $(ROUTE_COMMON))
+	$(call stamp,$(OBMC)/eco.odb flow/finish.tcl $(ROUTE_COMMON))
 $(OBMC)/final.odb: $(ROUTE)/final.sha
 	$(call route_run,final,$(OPENROAD) flow/finish.tcl)
 $(OBMC)/final.def $(OBMC)/final.v: $(OBMC)/final.odb
