@@ -22,6 +22,20 @@ proc clock_root {iterm} {
     return ""
 }
 
+# Whether a clock gate lies between the register and its clock port
+proc gated {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} { return 1 }
+        if {![regexp {^(BUF|INV|HB|CKINV)} $master]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 # The register whose D input the first stage feeds, through at most three gates
 proc second_stage {first} {
     set frontier [list [[$first findITerm QN] getNet]]
@@ -64,12 +78,33 @@ proc stitch_chains {chains_clk chain_hclk} {
     foreach first $firsts { dict set partner $first [second_stage $first] }
     set seconds [dict values $partner]
 
+    # Each chain ends on the ungated register of its clock nearest its scan_out pin, so the port is
+    # registered at the edge and by a register that the tree clocks near the mean. Banded alone, chains
+    # on clk ended on keys of the tag array, whose gated clocks put them far from the mean (run 013).
+    set block [ord::get_db_block]
+    set tails {}
+    foreach {clock count start} [list clk $chains_clk 0 hclk 1 $chain_hclk] {
+        for {set chain $start} {$chain < $start + $count} {incr chain} {
+            set box [[lindex [[port_bit scan_out $chain] getBPins] 0] getBBox]
+            set best ""
+            set best_distance 1e12
+            foreach inst [dict get $domains $clock] {
+                if {$inst in $seconds || [dict exists $partner $inst] || $inst in [dict values $tails]} continue
+                if {[gated [$inst findITerm CLK]]} continue
+                lassign [$inst getLocation] x y
+                set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+                if {$distance < $best_distance} { set best_distance $distance; set best $inst }
+            }
+            dict set tails $chain $best
+        }
+    }
+
     set chain_index 0
     set summary {}
     foreach {clock count} [list clk $chains_clk hclk 1] {
         set units {}
         foreach inst [dict get $domains $clock] {
-            if {$inst in $seconds} continue
+            if {$inst in $seconds || $inst in [dict values $tails]} continue
             set unit [expr {[dict exists $partner $inst] ? [list $inst [dict get $partner $inst]] : [list $inst]}]
             lassign [[lindex $unit 0] getLocation] x y
             lappend units [list $y $x $unit]
@@ -101,6 +136,7 @@ proc stitch_chains {chains_clk chain_hclk} {
             foreach entry [concat [lsort -index 1 -integer $outbound] [lsort -index 1 -integer -decreasing $inbound]] {
                 lappend members {*}[lindex $entry 2]
             }
+            lappend members [dict get $tails [expr {$start + $chain}]]
             connect_chain [expr {$start + $chain}] $members
             lappend summary [list [expr {$start + $chain}] $clock [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]
         }
