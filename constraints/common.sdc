@@ -80,8 +80,10 @@ proc registers_behind {gate} {
     }
     return $registers
 }
-set capture_registers [registers_behind u_regs.u_capture_gate.u_icg]
-set status_registers [registers_behind u_regs.u_status_gate.u_icg]
+# The bounds below end at the data pins. The scan enable reaches the same registers from a port on clk,
+# and is timed at the shift period in mode shift like every other scan enable.
+set capture_registers [get_pins -of_objects [registers_behind u_regs.u_capture_gate.u_icg] -filter "lib_pin_name == D"]
+set status_registers [get_pins -of_objects [registers_behind u_regs.u_status_gate.u_icg] -filter "lib_pin_name == D"]
 
 # rst_n is asynchronous and reaches only the reset synchronizer.
 set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n] -to [get_pins {u_reset_sync.first_stage*/D}]

@@ -1,15 +1,13 @@
 # Clock tree, SRAM clocks, port register trim, setup and hold repair
 source flow/setup.tcl
-source flow/scan_enable.tcl
 source flow/clock_report.tcl
-source flow/gate_exceptions.tcl
 set report_dir $route_dir/reports
 file mkdir $report_dir
 open_stage $build_dir/placed.odb
 load_fast_corner
 read_mode func
-untime_scan_enable
 set_dont_use $dont_use
+unset_dont_use [get_lib_cells $hold_cells]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -24,11 +22,88 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock gates with their registers. Flat synthesis gives one gate to each enable, and a gate's
+# registers follow their logic: the 20 keys of one tag way sit with the 20 compare trees across the tag
+# array, 50 um apart. Below such a gate the tree builder put up to five buffer levels, and balanced
+# every other branch against it with chains of delay buffers (474 ps mean insertion at SS, trial of
+# the clock tree on run 013's flow). Each gate is therefore copied once per cluster of its registers,
+# at most cts_cluster_size registers within cts_cluster_diameter um, with the same clock, enable and
+# test enable, and each copy is placed at its cluster's centre, so the tree below a copy stays one
+# cluster wide. The builder clusters the copies as it clusters registers. In trials on one placement
+# this took clk skew at SS from 190 to 108 ps at the clock tree stage.
+proc gate_clusters {sinks size diameter} {
+    set clusters {}
+    foreach sink [lsort -real -index 1 $sinks] {
+        lassign $sink iterm x y
+        set home -1
+        set index 0
+        foreach cluster $clusters {
+            lassign $cluster members cx cy
+            if {[llength $members] < $size && abs($cx - $x) <= $diameter / 2 && abs($cy - $y) <= $diameter / 2} {
+                set home $index
+                break
+            }
+            incr index
+        }
+        if {$home < 0} {
+            lappend clusters [list [list $iterm] $x $y]
+        } else {
+            lassign [lindex $clusters $home] members cx cy
+            set count [llength $members]
+            lappend members $iterm
+            lset clusters $home [list $members [expr {($cx * $count + $x) / ($count + 1)}] [expr {($cy * $count + $y) / ($count + 1)}]]
+        }
+    }
+    return $clusters
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set copies 0
+foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+    set clusters [gate_clusters $sinks $cts_cluster_size $cts_cluster_diameter]
+    $gate swapMaster [$db findMaster $cts_gate_master]
+    set index 0
+    foreach cluster $clusters {
+        lassign $cluster members cx cy
+        set location [list [expr {round($cx * 1000)}] [expr {round($cy * 1000)}]]
+        if {$index == 0} {
+            $gate setLocation {*}$location
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+            set net [odb::dbNet_create $block "[$output getName]_$index"]
+            $net setSigType CLOCK
+            foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            [$copy findITerm GCLK] connect $net
+            foreach iterm $members {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $copy setLocation {*}$location
+            $copy setPlacementStatus PLACED
+            incr copies
+        }
+        incr index
+    }
+}
+puts "clock gates: [llength $gates], copies added: $copies"
+detailed_placement
+
 # Tree
 set_wire_rc -clock -layer $cts_wire_layer
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+    -macro_clustering_size $cts_cluster_size -macro_clustering_max_diameter $cts_cluster_diameter \
+    -apply_ndr none -dont_use_dummy_load
 
 # The clock ports are driven through BUFx2 in the SDC, and the tree builder puts the first buffers
 # at the centre of the sinks. Those buffers are moved next to the pin, so the weak driver sees a
@@ -42,11 +117,9 @@ foreach port {clk hclk} {
     foreach iterm [[$bterm getNet] getITerms] { [$iterm getInst] setLocation $x $y }
 }
 
-# From here on clock wires are estimated as the leaf nets route, on M3.
+# From here on clock wires are estimated as the leaf nets route, on M3. No wire repair follows: it put
+# small buffers on trunk nets, which never route on M3, and every leaf is at most 20 um across.
 set_wire_rc -clock -layer $clock_estimate_layer
-
-# Leaf nets of the clock gates spread over long wires: buffers along them keep the clock pin slew down.
-repair_clock_nets -max_wire_length $cts_max_wire_length
 detailed_placement
 
 # The SRAM clocks and the trim below measure the tree with propagated clocks. The budgets follow
@@ -292,8 +365,6 @@ write_db $build_dir/cts.tree.odb
 # Budgets from the built tree
 set ::clock_tree_built 1
 read_mode func
-untime_scan_enable
-restate_gate_exceptions $clock_period_ps
 set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
 report_clock_tree cts.tree

@@ -26,6 +26,7 @@ extract eco.before
 set ::clock_tree_built 1
 read_mode func
 set_dont_use $dont_use
+unset_dont_use [get_lib_cells $hold_cells]
 report_clock_tree eco.before
 stage_report eco.before
 

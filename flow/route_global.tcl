@@ -14,6 +14,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_mode func
 set_dont_use $dont_use
+unset_dont_use [get_lib_cells $hold_cells]
 set block [ord::get_db_block]
 
 # Route

@@ -149,7 +149,8 @@ set cts_wire_layer M5
 set clock_estimate_layer M3
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
-set cts_options {}
+# Each copy of a clock gate drives its cluster of registers directly.
+set cts_gate_master ICGx2_ASAP7_75t_R
 # Leaf clusters small enough for a leaf net on M2 and M3
 set cts_cluster_size 12
 set cts_cluster_diameter 20
@@ -161,9 +162,9 @@ set sram_tap_reach 100
 # Registers at the ports are kept within 30 ps of the mean arrival, against sign-off's 44 ps.
 set port_trim 30
 set port_trim_buffer BUFx2_ASAP7_75t_L
-# Leaf nets longer than this get buffers; the leaves route on M2 and M3.
-set cts_max_wire_length 40
 set hold_margin 10
+# Hold repair may use the kit's delay cells, which the synthesis list bars with every *xp* cell.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # Hold margin of the timing ECO on the routed database, whose parasitics are extracted
 set eco_hold_margin 5
 set setup_margin 0
