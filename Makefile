@@ -65,9 +65,10 @@ $(OBMC)/repaired.odb: $(FLOW)/global.sha
 	$(call run,global,$(OPENROAD) flow/place_global.tcl)
 
 $(FLOW)/placed.sha: $(OBMC)/repaired.odb FORCE
-	$(call stamp,$(OBMC)/repaired.odb flow/place_detail.tcl flow/scan_stitch.tcl flow/report_mode.tcl flow/picture.py constraints/shift.sdc $(FLOW_COMMON))
+	$(call stamp,$(OBMC)/repaired.odb flow/place_detail.tcl flow/place_shift.tcl flow/scan_stitch.tcl flow/report_mode.tcl flow/picture.py constraints/shift.sdc $(FLOW_COMMON))
 $(OBMC)/placed.odb: $(FLOW)/placed.sha
 	$(call run,placed,$(OPENROAD) flow/place_detail.tcl)
+	$(call run,placed.scan_enable,$(OPENROAD) flow/place_shift.tcl)
 	$(call run,placed.func,MODE=func $(OPENROAD) flow/report_mode.tcl)
 	$(call run,placed.shift,MODE=shift $(OPENROAD) flow/report_mode.tcl)
 	$(call run,picture,klayout -zz -r flow/picture.py -rd def=$(OBMC)/placed.def -rd png=$(FLOW)/reports/placed.png -rd lefs="$(PICTURE_LEFS)")

@@ -13,13 +13,6 @@ write_db $build_dir/stitched.odb
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
-
-# The scan enable's tree is timed only in mode shift. Repaired for slew alone it ran 13 buffers deep
-# and missed the shift period by 936 ps at SS; setup repair in shift rebuilds it.
-read_mode shift
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
-read_mode func
 detailed_placement
 check_placement -verbose
 write_db $build_dir/placed.odb

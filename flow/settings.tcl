@@ -129,6 +129,8 @@ set place_density 0.62
 set max_utilization 0.62
 # Setup repair at placement covers every violating endpoint, not only the worst.
 set repair_tns_percent 100
+# Setup margin of the scan enable's tree in mode shift, ps
+set shift_setup_margin 300
 set min_routing_layer M2
 set max_routing_layer M7
 
