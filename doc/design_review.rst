@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Each row
 below is a fault that was shown with a failing case, and the plan was changed
-for each one. A second reading of the plan later added the rows from R12 on.
+for each one. A second reading of the plan later added the rows from R12 on,
+and the second clock plan was reviewed the same way, from the requirements
+and that plan only, before its first full run (R16 to R19).
 No requirement was eased.
 
 .. list-table::
@@ -156,3 +158,42 @@ No requirement was eased.
        is high and ``HRESP`` is OKAY at all times. No transfer is taken while
        ``hresetn`` is low.
      - bench check of ``HREADYOUT`` during ``hresetn``
+   * - R16
+     - Second clock plan. The ``rst_n`` bound keeps the latency of the
+       register nearest the mean arrival, and that latency and the 33 ps wire
+       are derated by 5% at SS: the mean insertion must stay under
+       (889 - 445 - 34.7 - 35) / 1.05 = 356.5 ps, or 330.8 ps if the 27 ps
+       setup uncertainty applies, not the 375 ps the plan used.
+     - high
+     - The specification states the bound with the derate. The tree's aim at
+       SS is a mean insertion of 330 ps or less; the tree of run 014 does not
+       reach it (listed as open).
+     - sign-off timing of ``rst_n`` at SS, and the insertion figures of
+       ``make clock-tree``
+   * - R17
+     - Second clock plan. A gate copy (ICGx4) driving 12 registers over 65 um
+       of leaf wire has 65 ps of slew at SS before routing, and at TT passes
+       60 ps once the routed leaf is 105 um long, a detour of 1.6 times; the
+       first routed layouts detoured leaves three to five times.
+     - high
+     - The tree builder still builds the leaf below each copy (one cluster
+       wide), so no copy drives a routed leaf alone; clock pin slew is reported
+       at global route for every leaf net over 60 ps.
+     - clock pin slew at TT in sign-off, the global-route leaf report
+   * - R18
+     - Second clock plan. The 80 ps skew aim included the SRAM clock pins,
+       which are 23 to 54 ps early on purpose, and a copy driving one register
+       is 26.5 ps faster than one driving twelve at SS, so the aim could not
+       hold even with a perfect tree.
+     - medium
+     - Skew is counted over register clock pins only, and the SRAM leads are
+       reported apart against their own aim of about 40 ps at SS.
+     - ``make clock-tree`` and the clock tree stage's report
+   * - R19
+     - Second clock plan. In mode shift, ``hclk`` and ``clk`` run at 5 ns on
+       trees of about 140 and 330 ps, so a scan link from an ``hclk`` register
+       to a ``clk`` register would miss hold by about 88 ps at FF.
+     - low
+     - No change: chains never mix clocks (chains 0 to 14 on ``clk``, chain 15
+       on ``hclk``), so no scan link crosses between the trees.
+     - ``make scan-shift``, which shifts every chain on its own clock

@@ -579,40 +579,76 @@ groups hold their value through a multiplexer.
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` pin is at the middle of the south edge. Its tree is built by the
-flow's tree builder in clusters of at most 12 sinks within 20 um, with clock
-wires estimated on M5 and LVT buffers, and the flow script then shapes it for
-this strip (flow/cts.tcl). Global route keeps the trunk nets on M4 to M7, but
-it routes a net that drives register clock pins on the signal layers, and
-those leaf nets come out mostly on M2 and M3: in the first routed layout
-(run 012) a leaf of 12 tag-array registers ran 182 um, 167 um of it on M2 and
-M3, with 320 ps of slew at TT, against 67 ps estimated on M5 at the clock
-tree stage. So once the tree is built every clock wire is estimated on M3, and
-the leaf clusters are smaller than the builder's default (20 sinks within
-30 um in run 011).
+The ``clk`` pin is at the middle of the south edge. The tree is built by the
+flow's tree builder with clock wires estimated on M5, from a first buffer
+beside the pin, so its trunk reaches both ends of the strip over about the
+same 210 um (flow/cts.tcl).
 
-* The first buffers of ``clk`` and ``hclk`` are moved next to their pins, so
-  the port's driver sees a short net and the first strong buffer drives the
-  long trunk along the strip.
-* Leaf nets longer than 40 um are buffered (60 um in run 011).
+Flat synthesis gives one clock gate to each enable, 494 on ``clk``, and a
+gate's registers are placed with their logic, not with their gate: the 20 key
+registers of one tag way sit beside 20 compare trees spread over about 50 um
+of the tag array. Built as it stood, the tree put up to five buffer levels
+below such a gate and balanced every other branch against it with chains of
+delay buffers at the root. So before the tree is built every gate is copied
+once for each cluster of at most 12 of its registers within 20 um, each copy
+with the gate's clock, enable and test enable, placed at its cluster's
+centre. About 2,460 gate cells then each feed one cluster, and the builder
+clusters them as it clusters registers. Trials at the clock tree stage on one
+placement, with placement parasitics, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Mean insertion at SS
+     - Skew at SS
+     - Skew at FF
+     - Clock pin slew at SS
+   * - one gate per enable
+     - 474.1 ps
+     - 190.0 ps
+     - 118.9 ps
+     - 49.4 ps
+   * - gate copies, no tree below them
+     - 352.8 ps
+     - 185.7 ps
+     - 141.4 ps
+     - 123.8 ps
+   * - gate copies clustered like registers, tree below them (kept)
+     - 458.6 ps
+     - 108.4 ps
+     - 84.3 ps
+     - 49.6 ps
+
+Without a tree below the copies, the gated registers came 39 ps after the
+ungated ones and a copy driving 12 registers had 124 ps of slew. Skew is
+counted over register clock pins. The rest of the tree stage:
+
+* Global route gives the clock layers (M4 to M7) only to nets that drive no
+  register pin, so leaf nets route on the signal layers, mostly M2 and M3.
+  Once the tree is built every clock wire is estimated on M3, and no wire
+  repair runs on the tree, since it put small buffers on trunk nets that never
+  route on M3.
 * The SRAM clock pins are taken off the tree while it is built. Each then gets
   a buffer of its own beside its pin, fed from the tree net whose arrival puts
   the SRAM clock about 40 ps ahead of the mean arrival of the flops that drive
-  its inputs. The early clock covers most of the SRAMs' hold need at FF and
-  gives the read data more time.
-* Port registers whose clock gate or leaf buffer arrives more than 30 ps late
-  are fed one level earlier, and a move is kept only where it brings the group
+  its inputs at SS (23 to 54 ps in the trials). At FF the lead shrinks to
+  about 0.55 of that, so about two hold buffers an SRAM input remain.
+* Port registers whose gate or leaf buffer arrives more than 30 ps late are
+  fed one level earlier, and a move is kept only where it brings the group
   nearer the mean. The port budgets count from the mean arrival at the
   registers, so sign-off allows 44 ps (5% of the period) on either side.
+* Hold repair may use the kit's HB delay cells.
+
+The ``rst_n`` bound keeps the clock latency of the register nearest the mean
+arrival, derated by 5% at SS like the 33 ps from the pin to the first stage.
+It holds only while the mean insertion at SS stays under
+(889 - 445 - 34.7 - 35) / 1.05 = 356.5 ps, or 330.8 ps counting the setup
+uncertainty. The tree of run 014 does not reach that.
 
 After the tree the mode's SDC is read again with the tree marked built, so the
-port budgets follow the tree, then setup is repaired at SS and hold at FF.
-
-The ``hclk`` tree serves only the register slave at the west end. At the
-clock tree stage (run 011, placement parasitics) the ``clk`` tree has a
-395.9 ps mean insertion delay at SS (240.5 ps at FF) with 120.9 ps of skew over
-its 17,662 sinks, the port registers lie within 40.0 ps of the mean, and the
-SRAM clocks lead their drivers by 34 to 47 ps at SS.
+port budgets follow the tree, then setup is repaired at SS and hold at FF. The
+``hclk`` tree serves only the register slave at the west end.
 
 Sizes and margins
 -----------------
