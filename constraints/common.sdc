@@ -60,10 +60,17 @@ set_output_delay {*}$at_hclk -min 0 [get_ports {scan_out[15]}]
 # Clock-domain crossings
 # Each crossing below is bounded to one core clock period and has no hold check, because its capture
 # waits for a synchronized handshake. Levels that cross are caught by a two-stage synchronizer.
-# Registers clocked by a gate, found through the clock buffers that the tree puts after it
+# Registers clocked by a gate and its copies, found through the clock buffers that the tree puts
+# after them. The clock tree stage copies a gate once for each cluster of its registers
+# (NAME_1, NAME_2 and so on).
 proc registers_behind {gate} {
     set registers {}
-    set frontier [get_pins $gate/GCLK]
+    set copies {}
+    foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+        set name [get_full_name $cell]
+        if {$name eq $gate || [string match $gate\_* $name]} { lappend copies $cell }
+    }
+    set frontier [get_pins -of_objects $copies -filter "lib_pin_name == GCLK"]
     while {[llength $frontier]} {
         set next {}
         foreach driver $frontier {
