@@ -98,6 +98,11 @@ foreach gate $gates {
 puts "clock gates: [llength $gates], copies added: $copies"
 detailed_placement
 
+# Each enable now drives every copy of its gate: one AND3x1 drove 24 copies with 718 ps of slew, and
+# setup repair stood still at -516 ps on such nets (run 014). Electrical repair goes first.
+estimate_parasitics -placement
+repair_design
+
 # Tree
 set_wire_rc -clock -layer $cts_wire_layer
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
