@@ -625,10 +625,14 @@ ungated ones and a copy driving 12 registers had 124 ps of slew. Skew is
 counted over register clock pins. The rest of the tree stage:
 
 * Global route gives the clock layers (M4 to M7) only to nets that drive no
-  register pin, so leaf nets route on the signal layers, mostly M2 and M3.
-  Once the tree is built every clock wire is estimated on M3, and no wire
-  repair runs on the tree, since it put small buffers on trunk nets that never
-  route on M3.
+  register pin, so leaf nets route on the signal layers. With the default
+  layer assignment they stayed mostly on M2 and M3 and detoured through the
+  congested middle of the strip (up to three times their pin span), and clk
+  skew grew from about 100 ps at the tree stage to 188.9 ps at global route
+  (run 014). Resistance-aware layer assignment moves long nets up to M5 to M7
+  and kept the skew at 101.5 ps with no clock pin over 60 ps. Once the tree is
+  built every clock wire is estimated on M3, and no wire repair runs on the
+  tree, since it put small buffers on trunk nets that never route on M3.
 * The SRAM clock pins are taken off the tree while it is built. Each then gets
   a buffer of its own beside its pin, fed from the tree net whose arrival puts
   the SRAM clock about 40 ps ahead of the mean arrival of the flops that drive
