@@ -1,5 +1,6 @@
 # Unit test of the sequencer: make -f tests/unit/sequencer/unit.mk unit-sequencer
-ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+SEQ_UNIT_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+ROOT ?= $(abspath $(SEQ_UNIT_DIR)/../../..)
 SEQ_BUILD ?= $(ROOT)/build/sequencer
 SEQ_SOURCES = $(ROOT)/rtl/obmc_pkg.sv $(ROOT)/rtl/obmc_clock_gate.sv \
   $(ROOT)/tb/models/ICGx2_ASAP7_75t_R.sv $(wildcard $(ROOT)/rtl/obmc_seq_*.sv) \
