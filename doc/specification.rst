@@ -648,7 +648,8 @@ The ``rst_n`` bound keeps the clock latency of the register nearest the mean
 arrival, derated by 5% at SS like the 33 ps from the pin to the first stage.
 It holds only while the mean insertion at SS stays under
 (889 - 445 - 34.7 - 35) / 1.05 = 356.5 ps, or 330.8 ps counting the setup
-uncertainty. The tree of run 014 does not reach that.
+uncertainty. On the routed layout of run 014 the mean is 379.4 ps at SS and
+the bound misses by 35.5 ps.
 
 After the tree the mode's SDC is read again with the tree marked built, so the
 port budgets follow the tree, then setup is repaired at SS and hold at FF. The
@@ -1382,6 +1383,45 @@ pitch, V7 and V8 at 114 nm), which gives 780 M6-M7 and 234 M7-M8 arrays a net
 in place of the 150 single-cut stacks. With them the whole sign-off run of
 run 013 measured 0.85% (5.96 mV) on VDD and 0.93% (6.52 mV) on VSS at
 71.3 mW, and its deck judged no marker.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Timing repair before routing works on estimated parasitics, so its margins
+come from how far the estimate stands from the extracted layout. In run 014
+the global-route estimate and the extraction of the routed layout, on the
+same cells, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global route
+     - Extracted
+     - Difference
+   * - setup at SS
+     - -130.3 ps
+     - -132.7 ps
+     - -2.4 ps
+   * - hold at SS
+     - -19.8 ps
+     - -24.9 ps
+     - -5.1 ps
+   * - hold at FF
+     - -16.0 ps
+     - -19.8 ps
+     - -3.8 ps
+   * - clk skew at SS
+     - 101.3 ps
+     - 103.8 ps
+     - +2.5 ps
+
+So the 10 ps hold margin of the repairs before routing covers the shift to
+the extracted layout twice over, and a setup margin of 5 ps at global route
+covers it. The post-route ECO works on the extraction itself and keeps 5 ps of
+hold margin against the difference between the flow's extraction and
+sign-off's. In run 014 hold was not met at global route itself: repair left
+-15.9 ps at FF where it would have cost setup.
 
 Timing of a flat block
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -169,7 +169,9 @@ set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # Hold margin of the timing ECO on the routed database, whose parasitics are extracted
 set eco_hold_margin 5
-set setup_margin 0
+# Setup margin of the repairs before routing: global-route slack read 2.4 ps better than the
+# extracted routed layout at SS (run 014).
+set setup_margin 5
 set route_dir build/flow/route
 
 # Global route

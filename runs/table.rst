@@ -133,3 +133,12 @@ before the tree. Hold before the tree is not a target.
      - 0
      - none judged
      - 28,254 (63.0%)
+   * - 014
+     - commit dbe21c8 RTL (tag groups), flow to 23f9e3f (gate copies, resistance-aware global route), ``make route`` then ``make signoff`` in the repository (runs/014-closure.rst)
+     - detailed route (0 markers), GDS, whole sign-off FAIL; failed only on stale pending rows: routing, clocks; open: slack, electrical
+     - -132.7 (SS, extracted)
+     - -5,458
+     - -24.2 (SS), -20.4 (TT), -18.9 (FF)
+     - 0
+     - none judged
+     - 30,088 (67.1%)

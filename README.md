@@ -9,83 +9,87 @@ lanes, and blends them into the held prediction. It is hardened as one flat
 ASAP7 macro at 1.125 GHz with nine SRAMs. Both pipes of the decoder use the
 same macro.
 
-<img src="runs/013/routed.png" width="640" alt="routed obmc, M2 to M7: SRAM columns along the north edge, M7 power straps">
+<img src="runs/014/routed.png" width="640" alt="routed obmc, M2 to M7: SRAM columns along the north edge, M7 power straps">
 
-Routed block (run 013, M2 to M7 drawn): 421.8 x 106.9 um core, 63%
+Routed block (run 014, M2 to M7 drawn): 421.8 x 106.9 um core, 67%
 utilization, SRAM columns along the north edge, the register slave and
 scanner at the west end, the buffer SRAMs at the east end. The placement
 picture is runs/placed.png.
 
 ## Targets
 
-Figures are from run 013: `make signoff` in a clean clone, RTL of commit
-6c9d20c, flow of commit 8fb4af7 (runs/013-release.rst), unless a row says
-otherwise.
+Figures are from run 014: `make route` and `make signoff SIGNOFF_FLAGS=--record`
+in the repository's build folder, RTL of commit dbe21c8, flow of commit
+23f9e3f, final database copied from the routed one (runs/014-closure.rst),
+unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained 64x64 unit, both passes | 2,400 cycles | 2,237.5 | sign-off bench, run 013 |
+| Sustained 64x64 unit, both passes | 2,400 cycles | 2,237.5 | sign-off bench, run 014 |
 | Lone 64x64 unit (reported, no limit) | | 2,517 cycles | same run |
-| Window read to blended write | 16 cycles | 13 edges at `LANES` 2, 4 and 8; a reused window at `LANES` 8 (scaled) 18 edges, a miss | `make pipeline-check`, run 013 |
-| Tag lookup and hit decision | 1 cycle | every answer in the next cycle, against a shadow tag table | `make pipeline-check`, run 013 |
-| Setup, func, after routing | 0 ps | -165.0 ps at SS (696 endpoints, TNS -20.87 ns), +13.8 at TT, +93.9 at FF | run 013 |
-| Hold, func and shift, after routing | 0 ps | +1.2 ps at SS, -29.6 at TT (6 endpoints), -49.9 at FF (62) | run 013 |
-| Setup, shift, after routing | 0 ps | +625.0 ps at SS | run 013 |
-| Clock pin slew at TT | 60 ps | 185.1 ps, 152 of 18,939 pins over | run 013 |
-| Port register spread from the mean | 44.45 ps | 93.8 ps at SS, 4 of 690 registers over | run 013 |
-| Router markers | 0 | 1 (M4 spacing at an SRAM pin edge) | run 013 |
-| Deck | no class beyond a stock block's | none judged | run 013 |
-| Static IR drop per rail | 2% | 0.85% VDD, 0.93% VSS | run 013 |
-| Utilization (specification's definition) | 70% | 62.64% | `make utilization`, run 013 |
-| SLVT cells after recovery | at most 32% | 8.25% before recovery (no recovery yet) | `make vt-mix`, run 013 |
-| RVT cells after recovery | at least 35% | 81.51% before recovery | same |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | run 013 |
-| Coverage | 90% lines and branches | 99.50%, 99.12% | run 013 |
+| Window read to blended write | 16 cycles | 13 edges at `LANES` 2, 4 and 8; a reused window at `LANES` 8 (scaled) 18 edges, a miss | `make pipeline-check`, run 014 |
+| Tag lookup and hit decision | 1 cycle | every answer in the next cycle, against a shadow tag table | `make pipeline-check`, run 014 |
+| Setup, func, after routing | 0 ps | -132.7 ps at SS (166 endpoints, TNS -5.46 ns), +50.1 at TT, +137.3 at FF | run 014 |
+| Hold, func, after routing | 0 ps | -24.2 ps at SS (3 endpoints), -20.4 at TT (6), -18.9 at FF (13) | run 014 |
+| Setup and hold, shift, after routing | 0 ps | setup -194.3 ps at SS (317 endpoints), hold -34.7 ps at SS, all at scan enable pins | run 014 |
+| `rst_n` bound | 889 ps | missed by 35.5 ps at SS | run 014 |
+| Clock pin slew at TT | 60 ps | 33.1 ps | run 014 |
+| Port register spread from the mean | 44.45 ps | passes | run 014 |
+| Slew, capacitance, fanout | Liberty and SDC | slew over 320 ps on 185 pins at SS, 11 at TT, 17 at FF | run 014 |
+| Router markers | 0 | 0 | run 014 |
+| Deck | no class beyond a stock block's | none judged | run 014 |
+| Static IR drop per rail | 2% | 0.92% | run 014 |
+| Utilization (specification's definition) | 70% | 66.71% | `make utilization`, run 014 |
+| SLVT cells after recovery | at most 32% | 11.00% before recovery (no recovery yet) | `make vt-mix`, run 014 |
+| RVT cells after recovery | at least 35% | 75.16% before recovery | same |
+| Mutants | 26 of 30, 14 of 20 | 93.3%, 90% of control mutants | run 014 |
+| Coverage | 90% lines and branches | 99.50%, 99.12% | run 014 |
 
 ## Status
 
-Nothing is signed off. This pass took the block through every stage to GDS
-and ran the whole sign-off on it twice.
+Nothing is signed off. RTL freeze stands at commit 6c9d20c with one change
+since, which a report called for: the tag array in eight groups with their own
+reset and allocation copies (commit dbe21c8), because one reset copy and one
+allocation register drove the clock gate enables of all 64 sets and missed
+setup by 165 ps (run 013). The tied-off `lk_probe` port is removed: misses
+are fetched on demand. The outline stays: die 424.152 x 109.080 um (46,266
+um2), core 421.848 x 106.920 um (45,104 um2).
 
-The first routed layout (run 012, from the placed database of commit 58de668)
-failed sign-off. Each miss was read, and its cause fixed in the RTL, the
-constraints or the flow: the reset synchronizer's structure (RTL), the port
-bits that the interface fixes or ignores (listed with reasons), an unbuffered
-shift enable, clock leaf nets routed on M2 and M3, a power grid whose top
-straps barely reached the mesh (4.70% drop) and whose via stacks broke a deck
-rule. The second pass (run 013) is `make signoff` in a clean clone of this
-repository. Its sign-off run printed SIGNOFF FAIL, but every group under
-"failed" failed only because it passed under a pending row of run 012; the
-misses that remain are routing (one marker), slack, clocks and electrical, now
-the only rows of `signoff/pending` beside the window bound. `make signoff`
-exited 2, on that verdict and on the listed `pipeline-check` miss. Details in
-runs/013-release.rst; the sign-off figures are recorded in runs/signoff.csv.
+Run 014 (runs/014-clock-trials.rst, runs/014-closure.rst) rebuilt the clock
+tree: each clock gate is copied once for each cluster of its registers, so no
+gate has a tree spread over the tag array, and global route assigns layers by
+resistance, so the clock leaves no longer detour on M2 and M3. At global
+route clk skew fell from 241.3 to 101.3 ps at SS (182.3 to 56.0 ps at FF),
+mean insertion from 490.8 to 384.7 ps, and no clock pin is over 60 ps (173
+were); hold buffers fell from 15,418 to 6,626. The scan enable is now timed in
+mode shift, the scan chains end at the edge, the crossing bounds reach the
+registers behind every gate copy, and the stacked scanner SRAMs stand apart.
 
-**RTL freeze** is declared at commit 6c9d20c, the RTL of run 013. From then on
-an RTL change needs a reason from a report, a review or a failing test, and the
-floorplan outline stays: die 424.152 x 109.080 um (46,266 um2), core 421.848 x
-106.920 um (45,104 um2).
+The sign-off run of run 014 printed SIGNOFF FAIL: 24 groups passed, routing
+and clocks failed only on their stale pending rows (now removed), and slack and
+electrical are open. `make signoff` exited 2. What remains is listed with its
+figures in `signoff/pending`.
 
-What is closed: the specification, interface and design review; the reference
-model and cases; the RTL of every unit at full size; the self-checking bench
-with all twelve runs passing; mutants and coverage in CI; the two Murphi
-models of the cache (`make model` passes); constraints by mode; the flow from
-synthesis to GDS; the project's own checks (window latency and lookup, scan
-shift, four-state reset check, utilization, clock tree, Vt mix), each seen to
-fail on a damaged input and each run by `make signoff`.
+What is closed: the specification, interface and design review (with the
+review of the second clock plan); the reference model and cases; the RTL of
+every unit at full size; the self-checking bench with all twelve runs passing;
+mutants and coverage in CI; the two Murphi models of the cache; constraints by
+mode; the flow from synthesis to GDS; the project's own checks (window latency
+and lookup, scan shift, four-state reset check, utilization, clock tree, Vt
+mix), each seen to fail on a damaged input and each run by `make signoff`.
 
-What is open: timing closure after routing (the routed clock leaves are still
-slower than the tree is built for, and hold is not closed); the timing ECO on
-the routed database (flow/eco.tcl), whose incremental route did not work on
-the layout of run 012 and which is therefore not on the path to sign-off; the
-bound on `rst_n`, which the port budget's reference latency already uses up
-(`signoff/pending`); the window bound at `LANES` = 8 for a scaled row that
-reuses a window (18 edges); the leakage recovery ECO; the cache's look-ahead
-probe, which is not built. The planned size of about 50,000 cells was low: the
-block as specified needs about 95,000 at four lanes, and fewer lanes cannot
-meet the throughput target (doc/specification.rst, Cell count). `LANES` = 8
-works but is slower than 4 as built (3,773.5 cycles per unit). CI takes about
-30 minutes against the 20-minute aim.
+What is open: setup at SS on the one-cycle tag lookup into the allocation
+copies (-132.7 ps); hold at the AXI R skid from `axi_rid` (-24.2 ps); the scan
+enable tree in mode shift (-194.3 ps), which the later stages repair only for
+slew; slew at the enables of the tag keys' gate copies; the `rst_n` bound
+(mean clk insertion 379.4 ps at SS against 356.5 ps); the SRAM clock leads of
+cache banks 0 and 1 (67.4 and 64.5 ps, `make clock-tree`); the timing ECO,
+which runs as a stage but is not yet part of a sign-off run; the window bound
+at `LANES` = 8 for a scaled row that reuses a window (18 edges); the leakage
+recovery ECO. The planned size of about 50,000 cells was low: the block as
+specified needs about 95,000 at four lanes, and fewer lanes cannot meet the
+throughput target (doc/specification.rst, Cell count). `LANES` = 8 works but
+is slower than 4 as built (3,773.5 cycles per unit).
 
 ## Layout of the repository
 
@@ -115,8 +119,8 @@ also needs `rumur` (Debian package).
 | Command | What it does |
 |---|---|
 | `make signoff` | the whole flow to GDS, the whole sign-off run and, beside it, the project's own checks (about 3.5 hours on 8 threads; outside CI; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks beside the flow through detailed placement, then the early sign-off and the floorplan check (about 30 minutes from a clean checkout) |
-| `make eco` | the timing ECO on the routed database (not on the path to sign-off: its incremental route did not work on run 012's layout) |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks beside the flow through detailed placement, then the early sign-off and the floorplan check (1,247 s from a clean checkout of commit 23f9e3f, with a routing run beside it) |
+| `make eco` | the timing ECO on the routed database: repair on extracted parasitics, changed cells legalized with the rest locked, every signal wire routed again from the updated guides; finish reads its database |
 | `make model` | the Murphi models, with the configurations that must fail |
 | `make bench` | the twelve bench runs outside sign-off |
 | `make bench-lanes` | short bench runs at `LANES` = 2 and 8 |
