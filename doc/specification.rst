@@ -584,7 +584,7 @@ flow's tree builder with clock wires estimated on M5, from a first buffer
 beside the pin, so its trunk reaches both ends of the strip over about the
 same 210 um (flow/cts.tcl).
 
-Flat synthesis gives one clock gate to each enable, 494 on ``clk``, and a
+Flat synthesis gives one clock gate to each enable, 494 in all, and a
 gate's registers are placed with their logic, not with their gate: the 20 key
 registers of one tag way sit beside 20 compare trees spread over about 50 um
 of the tag array. Built as it stood, the tree put up to five buffer levels
@@ -592,7 +592,7 @@ below such a gate and balanced every other branch against it with chains of
 delay buffers at the root. So before the tree is built every gate is copied
 once for each cluster of at most 12 of its registers within 20 um, each copy
 with the gate's clock, enable and test enable, placed at its cluster's
-centre. About 2,460 gate cells then each feed one cluster, and the builder
+centre. In run 014, 2,481 gate cells then each fed one cluster, and the builder
 clusters them as it clusters registers. Trials at the clock tree stage on one
 placement, with placement parasitics, gave:
 
