@@ -284,3 +284,25 @@ taps were chosen on placement parasitics, and the global route made the tree
 faster than estimated). clk skew on the routed layout: 101.3 ps at SS, 72.8
 at TT, 56.0 at FF; mean insertion 384.7, 290.0 and 237.6 ps (``make
 clock-tree``, global-route parasitics of the final database).
+
+The timing ECO beside the sign-off run
+--------------------------------------
+
+flow/eco.tcl ran on the routed database in a trial folder (6 threads), with
+the final SDC. On the extracted layout it read setup -132.7 ps and hold
+-24.9 ps at SS, -19.8 ps at FF. Repair: 52 buffers on 47 slew nets, setup
+repair to -66.3 ps on its own estimate (1,389 cells resized, 1,058 of them to
+a faster Vt, 25 cloned), 19 hold buffers; 1,405 cells changed and legalized
+with the rest locked. Every signal wire was then destroyed (115,212 nets)
+and the router started again from the guides that incremental global route
+had updated: 36,428 markers after the first pass, 0 after the 8th, 39 min,
+22.4 GB at most. Unlike the two trials of run 013 it routed clean.
+
+Extracted again, the ECO's layout read setup -173.8 ps at SS (TNS -14.99 ns,
+worse than before the ECO), hold +10.2 ps at SS and -13.9 ps at FF: a whole
+new route does not keep the wiring on which the repair was computed, so the
+setup gain of the repair was lost and more. The stage is therefore a working
+route but not yet a working timing fix. The ECO's database was not signed
+off. What the next round needs is the round of ``signoff help closing``
+proper: only the nets whose pins changed or moved lose their wires, so the
+rest of the routing and its timing stay as repaired against.

@@ -84,7 +84,8 @@ enable tree in mode shift (-194.3 ps), which the later stages repair only for
 slew; slew at the enables of the tag keys' gate copies; the `rst_n` bound
 (mean clk insertion 379.4 ps at SS against 356.5 ps); the SRAM clock leads of
 cache banks 0 and 1 (67.4 and 64.5 ps, `make clock-tree`); the timing ECO,
-which runs as a stage but is not yet part of a sign-off run; the window bound
+which routes clean but, by routing every net again, lost its setup repair
+(-132.7 to -173.8 ps at SS in a trial beside the sign-off run); the window bound
 at `LANES` = 8 for a scaled row that reuses a window (18 edges); the leakage
 recovery ECO. The planned size of about 50,000 cells was low: the block as
 specified needs about 95,000 at four lanes, and fewer lanes cannot meet the
@@ -120,7 +121,7 @@ also needs `rumur` (Debian package).
 |---|---|
 | `make signoff` | the whole flow to GDS, the whole sign-off run and, beside it, the project's own checks (about 3.5 hours on 8 threads; outside CI; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks beside the flow through detailed placement, then the early sign-off and the floorplan check (1,247 s from a clean checkout of commit 23f9e3f, with a routing run beside it) |
-| `make eco` | the timing ECO on the routed database: repair on extracted parasitics, changed cells legalized with the rest locked, every signal wire routed again from the updated guides; finish reads its database |
+| `make eco` | the timing ECO on the routed database: repair on extracted parasitics, changed cells legalized with the rest locked, every signal wire routed again from the updated guides; finish reads its database (run 014: routed clean, setup worse after the new route) |
 | `make model` | the Murphi models, with the configurations that must fail |
 | `make bench` | the twelve bench runs outside sign-off |
 | `make bench-lanes` | short bench runs at `LANES` = 2 and 8 |
