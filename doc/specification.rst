@@ -201,9 +201,12 @@ register in cycle ``c``. Line A of a step is looked up in ``T - 2`` and line B, 
 needs one, in ``T - 1``. Misses are fetched on demand. The lookup that finds
 a line absent starts its fill, and no probe runs ahead of the steps. The cache compares the
 four ways of set {row[3:0], line column[1:0]} in cycle ``c`` and registers the
-answer, valid in cycle ``c + 1``. The key register also drives ``lk_set``, four
-copies of the set index, one for each way's tag multiplexer, because the six
-index bits of ``lk_key`` alone would drive the tag keys of every set:
+answer, valid in cycle ``c + 1``. The key register also drives ``lk_set``, 32
+copies of the set index, one for each tag group of eight sets and each way,
+because the six index bits of ``lk_key`` alone would drive the tag keys of
+every set. Each group compares the key of its own set with the lookup tag and
+answers with one bit a way, so only those bits cross the tag array (a 20-bit
+key crossed it before, and the lookup missed setup by 132.7 ps in run 014):
 
 .. list-table::
    :header-rows: 1

@@ -21,7 +21,7 @@ module obmc_refcache #(
   // Lookup
   input  logic lk_valid,
   input  logic [25:0] lk_key,
-  input  logic [3:0][5:0] lk_set,
+  input  logic [7:0][3:0][5:0] lk_set,
   output logic lk_hit,
   output logic lk_miss,
   output logic [1:0] lk_way,
@@ -85,6 +85,12 @@ module obmc_refcache #(
   logic [3:0] tag_pending [64];
   logic [1:0] tag_pointer [64];
 
+  // Lookup answers of each tag group, zero unless the set lies in the group
+  logic [3:0] group_match [8];
+  logic [3:0] group_valid [8];
+  logic [3:0] group_pending [8];
+  logic [1:0] group_pointer [8];
+
   // Fill table
   logic [3:0] fill_busy;
   logic [3:0] fill_busy_next;
@@ -105,6 +111,9 @@ module obmc_refcache #(
   logic [5:0] lookup_set;
   logic [19:0] lookup_tag;
   logic [3:0] match;
+  logic [3:0] looked_valid;
+  logic [3:0] looked_pending;
+  logic [1:0] looked_pointer;
   logic same_set;
   logic same_tag;
   logic [3:0] allocated_ways;
@@ -125,9 +134,18 @@ module obmc_refcache #(
   assign lookup_set = {lk_key[11:8], lk_key[1:0]};
   assign lookup_tag = {lk_key[25:12], lk_key[7:2]};
 
+  // Each group compares the keys of its own set, so only one bit a way and
+  // group crosses the array.
   always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      match[w] = tag_key[lk_set[w]][w] == lookup_tag;
+    match = '0;
+    looked_valid = '0;
+    looked_pending = '0;
+    looked_pointer = '0;
+    for (int g = 0; g < 8; g++) begin
+      match |= group_match[g];
+      looked_valid |= group_valid[g];
+      looked_pending |= group_pending[g];
+      looked_pointer |= group_pointer[g];
     end
   end
 
@@ -144,8 +162,8 @@ module obmc_refcache #(
     end
   end
 
-  assign set_valid = tag_valid[lookup_set] & ~allocated_ways;
-  assign set_pending = tag_pending[lookup_set] | allocated_ways;
+  assign set_valid = looked_valid & ~allocated_ways;
+  assign set_pending = looked_pending | allocated_ways;
   assign hit_ways = match & set_valid;
   assign present_ways = present_match & (set_valid | set_pending);
   assign free_ways = ~set_valid & ~set_pending;
@@ -165,7 +183,7 @@ module obmc_refcache #(
   always_comb begin
     logic [1:0] start_way;
     logic [1:0] candidate;
-    start_way = same_set ? allocated_way + 2'd1 : tag_pointer[lookup_set];
+    start_way = same_set ? allocated_way + 2'd1 : looked_pointer;
     victim = start_way;
     for (int n = 3; n >= 0; n--) begin
       candidate = start_way + 2'(n);
@@ -419,6 +437,21 @@ module obmc_refcache #(
         assign tag_key[s][w] = key;
       end
     end
+
+    // Lookup in this group, from the group's own copies of the set index
+    always_comb begin
+      for (int w = 0; w < 4; w++) begin
+        logic here;
+        logic [5:0] index;
+        index = 6'(8 * g) + 6'(lk_set[g][w][2:0]);
+        here = lk_set[g][w][5:3] == 3'(g);
+        group_match[g][w] = here & (tag_key[index][w] == lookup_tag);
+        group_valid[g][w] = here & tag_valid[index][w];
+        group_pending[g][w] = here & tag_pending[index][w];
+      end
+    end
+
+    assign group_pointer[g] = (lk_set[g][0][5:3] == 3'(g)) ? tag_pointer[6'(8 * g) + 6'(lk_set[g][0][2:0])] : 2'd0;
   end
 
   // Address pipeline and AR
@@ -648,7 +681,17 @@ module obmc_refcache #(
   logic count_error;
   logic count_stray;
 
-  assign count_miss = ar_done;
+  // An AR is counted in the cycle after its handshake, because axi_arready
+  // arrives late from its port and the counter's clock gate takes its enable
+  // early.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_miss <= 1'b0;
+    end else begin
+      count_miss <= ar_done;
+    end
+  end
+
   assign count_error = take & take_error;
   assign count_stray = take & take_drop;
 

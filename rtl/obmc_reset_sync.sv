@@ -12,16 +12,18 @@ module obmc_reset_sync #(
   output logic [COPIES-1:0] reset
 );
 
-  // Two-stage synchronizer: each stage but the last feeds only the next.
+  // Two-stage synchronizer: each stage but the last feeds only the next. The
+  // stages hold rst_n itself, because an inverter ahead of the first stage
+  // would sit on the input's bound.
   logic first_stage;
   logic second_stage;
 
   always_ff @(posedge clk) begin
-    first_stage <= ~rst_n;
+    first_stage <= rst_n;
     second_stage <= first_stage;
   end
 
-  assign ports_closed = second_stage;
+  assign ports_closed = ~second_stage;
 
   // Distribution stage, one flop per port group, unit or tag group, so that
   // no flop drives the whole reset tree. Every copy takes the second stage on the
@@ -31,7 +33,7 @@ module obmc_reset_sync #(
     logic reset_replica;
 
     always_ff @(posedge clk) begin
-      reset_replica <= second_stage;
+      reset_replica <= ~second_stage;
     end
 
     assign reset[i] = reset_replica;

@@ -40,7 +40,7 @@ module obmc_seq_walk #(
   // Reference cache
   output logic lk_valid,
   output logic [25:0] lk_key,
-  output logic [3:0][5:0] lk_set,
+  output logic [7:0][3:0][5:0] lk_set,
   input  logic lk_hit,
   input  logic [1:0] lk_way,
   output logic [3:0] rd_en,
@@ -327,12 +327,15 @@ module obmc_seq_walk #(
 
   assign job_take = prep_write && prep_last;
 
-  // Position of strip column 0, biased by three samples for tap 0
+  // Position of strip column 0, biased by three samples for tap 0. It moves on
+  // to the next strip in P_CLAMP, from the strip count registered in
+  // P_POSITION, so the strip arithmetic and this add are not in one cycle.
+  // Only P_POSITION reads it.
   logic base_clk;
 
   obmc_clock_gate u_base_gate (
     .clk(clk),
-    .enable(prep_state == P_INIT || prep_state == P_POSITION),
+    .enable(prep_state == P_INIT || prep_state == P_CLAMP),
     .test_enable(test_enable),
     .gated_clk(base_clk)
   );
@@ -341,7 +344,7 @@ module obmc_seq_walk #(
     if (prep_state == P_INIT) begin
       prep_base <= job_start_x - 27'sd3072;
     end else begin
-      prep_base <= prep_base + $signed({12'd0, step_multiple[strip_count[SW_LOG2:0]]});
+      prep_base <= prep_base + $signed({12'd0, step_multiple[position_count[SW_LOG2:0]]});
     end
   end
 
@@ -616,19 +619,22 @@ module obmc_seq_walk #(
                key_line_b_next ? e[key_tag_next].line_b : e[key_tag_next].line_a};
   end
 
-  // Set index of the key again, one copy for each way's tag multiplexer,
-  // because the six index bits alone would drive every set of the array.
-  for (genvar w = 0; w < 4; w++) begin : g_set
-    logic [5:0] set_replica;
-    logic [1:0] line_next;
+  // Set index of the key again, one copy for each tag group and way, because
+  // the six index bits alone would drive every set of the array.
+  logic [1:0] line_next;
 
-    assign line_next = key_line_b_next ? e[key_tag_next].line_b[1:0] : e[key_tag_next].line_a[1:0];
+  assign line_next = key_line_b_next ? e[key_tag_next].line_b[1:0] : e[key_tag_next].line_a[1:0];
 
-    always_ff @(posedge clk) begin
-      set_replica <= {key_row_next[3:0], line_next};
+  for (genvar g = 0; g < 8; g++) begin : g_group
+    for (genvar w = 0; w < 4; w++) begin : g_set
+      logic [5:0] set_replica;
+
+      always_ff @(posedge clk) begin
+        set_replica <= {key_row_next[3:0], line_next};
+      end
+
+      assign lk_set[g][w] = set_replica;
     end
-
-    assign lk_set[w] = set_replica;
   end
 
   // Bank reads in the issue cycle

@@ -55,7 +55,7 @@ module obmc_sequencer #(
   input  logic inv_done,
   output logic lk_valid,
   output logic [25:0] lk_key,
-  output logic [3:0][5:0] lk_set,
+  output logic [7:0][3:0][5:0] lk_set,
   input  logic lk_hit,
   input  logic [1:0] lk_way,
   input  logic lk_miss,

@@ -66,7 +66,7 @@ module refcache_tb;
     .test_enable(1'b0),
     .lk_valid(lk_valid),
     .lk_key(lk_key),
-    .lk_set({4{lk_key[11:8], lk_key[1:0]}}),
+    .lk_set({32{lk_key[11:8], lk_key[1:0]}}),
     .lk_hit(lk_hit),
     .lk_miss(lk_miss),
     .lk_way(lk_way),

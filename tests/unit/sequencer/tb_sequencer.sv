@@ -48,7 +48,7 @@ module tb_sequencer;
   logic inv_done = 1'b0;
   logic lk_valid;
   logic [25:0] lk_key;
-  logic [3:0][5:0] lk_set;
+  logic [7:0][3:0][5:0] lk_set;
   logic lk_hit = 1'b0;
   logic [1:0] lk_way = '0;
   logic lk_miss = 1'b0;
@@ -320,10 +320,12 @@ module tb_sequencer;
         lk_miss <= 1'b1;
         misses++;
       end
-      for (int w = 0; w < 4; w++) begin
-        if (lk_set[w] != {lk_key[11:8], lk_key[1:0]}) begin
-          $display("ERROR: cycle %0d lk_set[%0d] %0d is not the set of key %h", cycle, w, lk_set[w], lk_key);
-          errors++;
+      for (int g = 0; g < 8; g++) begin
+        for (int w = 0; w < 4; w++) begin
+          if (lk_set[g][w] != {lk_key[11:8], lk_key[1:0]}) begin
+            $display("ERROR: cycle %0d lk_set[%0d][%0d] %0d is not the set of key %h", cycle, g, w, lk_set[g][w], lk_key);
+            errors++;
+          end
         end
       end
     end
