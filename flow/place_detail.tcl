@@ -10,8 +10,12 @@ foreach chain $chains { puts "scan chain [join $chain { }]" }
 write_db $build_dir/stitched.odb
 
 # Ports get their own buffers once the scan ports are wired, then the new nets are repaired.
+# rst_n gets no port buffer, because its bound into the reset synchronizer has no room for one: run 014
+# missed the bound by 35.5 ps, 19 ps of it in that buffer.
 estimate_parasitics -placement
+set_dont_touch [get_nets rst_n]
 buffer_ports -inputs -outputs
+unset_dont_touch [get_nets rst_n]
 repair_design
 detailed_placement
 check_placement -verbose

@@ -131,6 +131,10 @@ set max_utilization 0.62
 set repair_tns_percent 100
 # Setup margin of the scan enable's tree in mode shift, ps
 set shift_setup_margin 300
+# Scan enable tree: at most 24 scan enable pins on a leaf buffer, four children on every other
+set scan_enable_leaf 24
+set scan_enable_leaf_master BUFx4f_ASAP7_75t_R
+set scan_enable_node_master BUFx8_ASAP7_75t_R
 set min_routing_layer M2
 set max_routing_layer M7
 
