@@ -7,6 +7,7 @@
 -include murphi/model.mk
 -include $(wildcard tests/unit/*/unit.mk)
 -include flow/stages.mk
+-include flow/views.mk
 -include scripts/reports.mk
 -include tb/gatesim.mk
 -include tb/pipeline.mk

@@ -11,7 +11,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The sessions that write the timing views set ::timing_views first. write_timing_model would count the
+# driving cell of the clock port into every arc of the view.
+if {![info exists ::timing_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set stream_outputs [get_ports {cmd_ready mi_ready pred_ready out_valid out_data*}]
 set other_outputs [get_ports {axi_ar* axi_rready ahb_hreadyout ahb_hrdata* ahb_hresp scan_out*}]
 set_load $load(stream) $stream_outputs

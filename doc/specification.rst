@@ -579,6 +579,13 @@ A register group of eight bits or more that has an enable is clocked through
 ``obmc_clock_gate``, whose test enable is ``scan_en | test_mode``. Smaller
 groups hold their value through a multiplexer.
 
+``scan_en`` reaches about 19,300 scan flops. The flow builds its tree at
+placement by location: the pins are split four ways, level by level, with one
+buffer at the centre of each group and at most 24 pins on a leaf, so every
+flop is eight buffers from the pin. Left to slew repair, the net became a
+chain of over 100 buffers that missed the 5 ns shift period by 194.3 ps at SS
+after routing (run 014).
+
 Clock tree
 ~~~~~~~~~~
 
@@ -1421,10 +1428,17 @@ same cells, read:
 
 So the 10 ps hold margin of the repairs before routing covers the shift to
 the extracted layout twice over, and a setup margin of 5 ps at global route
-covers it. The post-route ECO works on the extraction itself and keeps 5 ps of
-hold margin against the difference between the flow's extraction and
-sign-off's. In run 014 hold was not met at global route itself: repair left
--15.9 ps at FF where it would have cost setup.
+covers it. In run 014 hold was not met at global route itself: repair left
+-15.9 ps at FF where it would have cost setup. The ports' hold misses that
+repair leaves (the AXI read IDs into the R skid buffer) take a delay cell at
+the register pin before detailed routing, since a cell added after routing
+needs a route that this design does not keep (runs 014 and 015).
+
+The post-route ECO works on the extraction itself and changes cells only to
+the SLVT cell of the same layout, so every wire stays and the layout needs no
+new route. It swaps the cells of each path that misses setup at SS, takes
+back the swaps on any path that then misses hold at FF, and repeats for up to
+eight rounds.
 
 Timing of a flat block
 ~~~~~~~~~~~~~~~~~~~~~~
