@@ -43,37 +43,41 @@ proc same_layout {a b} {
 
 # Cells of every path that misses setup, and the register that launches it, to SLVT where the SLVT
 # cell has the same layout. A round that breaks hold at FF takes back the swaps on the paths that miss.
+proc path_cells {delay scene paths} {
+    set names {}
+    foreach path [find_timing_paths -path_delay $delay -scenes $scene -slack_max 0 -group_path_count $paths -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[sta::object_type $pin] eq "Pin"} { lappend names [get_full_name [get_cells -of_objects $pin]] }
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# The cell names of all paths are read before the first swap, because a swap deletes the paths found.
 proc swap_paths_to_slvt {rounds paths} {
     global block
     set db [ord::get_db]
     set swapped [dict create]
     for {set round 1} {$round <= $rounds} {incr round} {
         set changes 0
-        foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_path_count $paths -endpoint_path_count 1] {
-            foreach point [get_property $path points] {
-                set pin [get_property $point pin]
-                if {[sta::object_type $pin] ne "Pin"} continue
-                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-                set master [$inst getMaster]
-                if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base vt]} continue
-                set faster [$db findMaster ${base}_ASAP7_75t_SL]
-                if {$faster eq "NULL" || ![same_layout $master $faster]} continue
-                if {![dict exists $swapped [$inst getName]]} { dict set swapped [$inst getName] $master }
-                $inst swapMaster $faster
-                incr changes
-            }
+        foreach name [path_cells max ss $paths] {
+            set inst [sta::sta_to_db_inst [get_cells $name]]
+            set master [$inst getMaster]
+            if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base vt]} continue
+            set faster [$db findMaster ${base}_ASAP7_75t_SL]
+            if {$faster eq "NULL" || ![same_layout $master $faster]} continue
+            if {![dict exists $swapped [$inst getName]]} { dict set swapped [$inst getName] $master }
+            $inst swapMaster $faster
+            incr changes
         }
         set taken_back 0
-        foreach path [find_timing_paths -path_delay min -scenes ff -slack_max 0 -group_path_count $paths -endpoint_path_count 1] {
-            foreach point [get_property $path points] {
-                set pin [get_property $point pin]
-                if {[sta::object_type $pin] ne "Pin"} continue
-                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-                if {![dict exists $swapped [$inst getName]]} continue
-                $inst swapMaster [dict get $swapped [$inst getName]]
-                dict unset swapped [$inst getName]
-                incr taken_back
-            }
+        foreach name [path_cells min ff $paths] {
+            set inst [sta::sta_to_db_inst [get_cells $name]]
+            if {![dict exists $swapped [$inst getName]]} continue
+            $inst swapMaster [dict get $swapped [$inst getName]]
+            dict unset swapped [$inst getName]
+            incr taken_back
         }
         puts "eco round $round: $changes swaps to SLVT, $taken_back taken back for hold, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps"
         if {!$changes} break
@@ -99,29 +103,79 @@ set count [llength [$block getInsts]]
 set eco_rounds 8
 swap_paths_to_slvt $eco_rounds 2000
 
+# Slew misses: the driver of each net with a pin over its limit goes to SLVT where the layout is the
+# same. The pins come from the slew report, one per line.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set drivers 0
+foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set master [$inst getMaster]
+        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base vt]} continue
+        set faster [$db findMaster ${base}_ASAP7_75t_SL]
+        if {$faster eq "NULL" || ![same_layout $master $faster]} continue
+        $inst swapMaster $faster
+        incr drivers
+    }
+}
+puts "eco: $drivers drivers of slew misses to SLVT"
+
+# Hold misses at FF: the register that captures one takes the flavour of its layout with the most
+# hold slack that leaves its setup met at SS.
+# A path found before a swap is not read after it, because the swap deletes it.
+set captures 0
+set ends {}
+foreach path [find_timing_paths -path_delay min -scenes ff -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+foreach end $ends {
+    lassign $end name best_slack
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> base vt]} continue
+    set best [$inst getMaster]
+    foreach flavour {R L SL} {
+        set master [$db findMaster ${base}_ASAP7_75t_$flavour]
+        if {$master eq "NULL" || ![same_layout [$inst getMaster] $master]} continue
+        $inst swapMaster $master
+        set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min -scenes ff] 0] slack]
+        set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -scenes ss] 0] slack]
+        if {$setup >= 0 && $hold > $best_slack} {
+            set best $master
+            set best_slack $hold
+        }
+    }
+    $inst swapMaster $best
+    incr captures
+    puts "eco: [$inst getName] captures a hold miss, kept as [$best getName], hold $best_slack ps at FF"
+}
+
+# The swaps go into a list for a session of their own. Extraction rewrites every wire of the
+# database it reads in another encoding, and the GDS streamed from such a database lost 24 M2 shapes
+# and gave 31,992 V1 enclosure markers (run 015), so this session writes no database.
 if {[llength [$block getInsts]] != $count} { error "eco: the cell count changed from $count to [llength [$block getInsts]]" }
 set swaps [dict create]
-set reverted 0
+set handle [open $route_dir/eco.swaps w]
 foreach inst [$block getInsts] {
     set before [dict get $masters [$inst getName]]
     set after [$inst getMaster]
     if {[$before getName] eq [$after getName]} continue
-    if {![same_layout $before $after]} {
-        $inst swapMaster $before
-        incr reverted
-        continue
-    }
+    if {![same_layout $before $after]} { error "eco: [$inst getName] would change layout from [$before getName] to [$after getName]" }
+    puts $handle [list [$inst getName] [$before getName] [$after getName]]
     dict incr swaps "[$before getName] [$after getName]"
 }
-puts "eco: [dict size $swaps] kinds of swap, [tcl::mathop::+ 0 {*}[dict values $swaps]] cells, $reverted swaps to another layout taken back"
-write_db $build_dir/eco.odb
+close $handle
+puts "eco: [dict size $swaps] kinds of swap, [tcl::mathop::+ 0 {*}[dict values $swaps]] cells"
+report_clock_tree eco.swapped
+stage_report eco.swapped
 
 set handle [open $report_dir/eco.summary.rpt w]
 puts $handle "cells swapped to a flavour of the same layout: [tcl::mathop::+ 0 {*}[dict values $swaps]]"
-puts $handle "swaps to another layout taken back: $reverted"
+puts $handle "drivers of slew misses swapped: $drivers"
 dict for {pair number} $swaps { puts $handle "$pair $number" }
 close $handle
-
-extract eco.after
-report_clock_tree eco.after
-stage_report eco.after

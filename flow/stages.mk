@@ -41,9 +41,10 @@ $(OBMC)/routed.odb: $(ROUTE)/route.sha
 
 $(ROUTE)/eco.sha: $(OBMC)/routed.odb FORCE
 	@mkdir -p $(ROUTE)
-	$(call stamp,$(OBMC)/routed.odb flow/eco.tcl $(ROUTE_COMMON))
+	$(call stamp,$(OBMC)/routed.odb flow/eco.tcl flow/eco_apply.tcl $(ROUTE_COMMON))
 $(OBMC)/eco.odb: $(ROUTE)/eco.sha
 	$(call route_run,eco,$(OPENROAD) flow/eco.tcl)
+	$(call route_run,eco.apply,$(OPENROAD) flow/eco_apply.tcl)
 
 $(ROUTE)/final.sha: $(OBMC)/eco.odb FORCE
 	@mkdir -p $(ROUTE)
