@@ -142,3 +142,12 @@ before the tree. Hold before the tree is not a target.
      - 0
      - none judged
      - 30,088 (67.1%)
+   * - 015
+     - commit 1ede8e4 RTL (group lookup), flow to 656e438 (scan enable tree, Vt-only ECO in two sessions), ``make groute``, ``make route``, ``make signoff`` in the repository (runs/015-closure.rst); sign-off round 015b
+     - detailed route (0 markers), GDS, whole sign-off OPEN; open: slack (one hold endpoint), electrical (rst_n port buffer)
+     - +8.6 (SS, extracted)
+     - 0
+     - +13.7 (SS), +7.2 (TT), -2.1 (FF, 1 endpoint)
+     - 0
+     - passes
+     - 28,951 (64%)
