@@ -8,6 +8,7 @@
 -include $(wildcard tests/unit/*/unit.mk)
 -include flow/stages.mk
 -include flow/views.mk
+-include flow/recover.mk
 -include scripts/reports.mk
 -include tb/gatesim.mk
 -include tb/pipeline.mk
