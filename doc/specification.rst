@@ -659,7 +659,9 @@ arrival, derated by 5% at SS like the 33 ps from the pin to the first stage.
 It holds only while the mean insertion at SS stays under
 (889 - 445 - 34.7 - 35) / 1.05 = 356.5 ps, or 330.8 ps counting the setup
 uncertainty. On the routed layout of run 014 the mean is 379.4 ps at SS and
-the bound misses by 35.5 ps.
+the bound misses by 35.5 ps. Run 015 took the inverter ahead of the first
+stage out of the RTL and put the port buffer beside the pin at the route
+stage; with a mean of 349.6 ps at SS the bound holds by 9.7 ps.
 
 After the tree the mode's SDC is read again with the tree marked built, so the
 port budgets follow the tree, then setup is repaired at SS and hold at FF. The
@@ -1429,10 +1431,13 @@ same cells, read:
 So the 10 ps hold margin of the repairs before routing covers the shift to
 the extracted layout twice over, and a setup margin of 5 ps at global route
 covers it. In run 014 hold was not met at global route itself: repair left
--15.9 ps at FF where it would have cost setup. The ports' hold misses that
-repair leaves (the AXI read IDs into the R skid buffer) take a delay cell at
-the register pin before detailed routing, since a cell added after routing
-needs a route that this design does not keep (runs 014 and 015).
+-15.9 ps at FF where it would have cost setup. Every endpoint that repair
+leaves under the 10 ps margin (in run 015 the AXI read IDs into the R skid
+buffer and a few others, 9 in all) takes a delay cell at its pin before
+detailed routing, since a cell added after routing needs a route that this
+design does not keep. The margin does not cover every scan shift hop: three
+hops into SI pins held more than 10 ps on the global-route estimate and
+missed by up to 3.1 ps at FF after routing (run 015c).
 
 The post-route ECO works on the extraction itself and changes cells only to
 the SLVT cell of the same layout, so every wire stays and the layout needs no

@@ -220,3 +220,85 @@ Both sign-off misses have a fix in the route stage (commit a2371d5): a port
 buffer beside the ``rst_n`` pin and delay cells at every endpoint under the
 flow's 10 ps hold margin (9 cells on this global route). A third round was
 started from the detailed route with it.
+
+Third sign-off (run 015c)
+-------------------------
+
+``make route`` again from the same global route with the route stage of
+commit a2371d5, then ``make signoff SIGNOFF_FLAGS=--record``. The route stage
+put in the ``rst_n`` buffer and 9 delay cells (``rst_n`` bound -6.9 ps on the
+global-route estimate with the buffer); markers 28,890, 3,446, 2,398, 31 and
+0, 2,339 s. On extraction before the ECO: setup -24.4 ps (TNS -595.7 ps),
+hold +23.3 ps at SS and -3.1 ps at FF. The ECO swapped 209 cells (204 on
+failing paths with 7 taken back, 12 slew drivers); setup +6.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Run 015b
+     - Run 015c
+   * - setup func SS / TT / FF (ps)
+     - +8.6 / +123.2 / +182.3
+     - +6.4 / +124.5 / +185.2
+   * - hold func SS / TT / FF (ps)
+     - +13.7 / +7.2 / -2.1 (1 endpoint)
+     - +12.4 / +6.6 / -3.1 (3 endpoints)
+   * - setup shift SS (ps)
+     - +599.5
+     - +595.0
+   * - ``rst_n`` bound (ps)
+     - +19.8, no port buffer
+     - +9.7, through the port buffer
+   * - electrical
+     - ``port_buffers`` fails on ``rst_n``
+     - every check passes
+   * - cells, utilization (specification)
+     - 111,886, 63.79%
+     - 111,892, 63.80%
+   * - Vt mix SLVT / LVT / RVT
+     - 16.14 / 11.03 / 72.83%
+     - 16.20 / 11.02 / 72.78%
+
+Sign-off::
+
+  SIGNOFF FAIL obmc (not signed off): 26 passed; failed: electrical;
+  open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``electrical`` failed only on its pending row ("nothing fails under the
+pending row obmc:electrical: remove the row"), which is now removed. clk skew
+72.3 ps, mean arrival 349.2 / 261.5 / 212.3 ps at SS / TT / FF, clock pin slew
+31.6 ps at TT, port registers within 26.7 ps of the mean; IR drop 0.93% VDD
+and 0.91% VSS; power 75.08 mW at TT (clock 11.84, leakage 1.43); mutants 28 of
+30 and 18 of 20 control, coverage 99.51% and 99.13%. The project's scripts
+gave the results of round 015b: ``clock-tree`` and ``pipeline-check`` fail on
+their listed misses, the rest pass.
+
+The three hold misses are all scan shift hops into SI pins, in both modes:
+
+.. code-block:: text
+
+   -3.1 ps  u_scanner.g_left[4].entry[11] QN -> u_refcache.fill_received[1][0] SI
+   -2.2 ps  u_scanner.g_left[5].entry[5] QN  -> u_refcache.fill_received[2][0] SI
+   -0.4 ps  u_predbuf.overflow_entry[19] QN  -> u_predbuf.hr_select_q[1] SI
+
+Each held more than 10 ps on the global-route estimate, so the pre-route
+delay cells did not reach them, and both ends are RVT flops, which no swap of
+the same layout slows. The capture registers are port registers of the R
+channel, fed near the west edge. What the hops need is a delay cell before
+routing, so the next round gives SI endpoints whose launch is a chain
+neighbour on another leaf a larger pre-route margin, or stitches chains so
+that a hop does not cross to a later leaf; neither was run here.
+
+Leakage recovery on the final database
+--------------------------------------
+
+``make recover`` ran beside the sign-off run on run 015c's final database
+(1,112 s, ``runs/015/recover.txt``): 20,319 swaps (SLVT to LVT 9,075, SLVT to
+RVT 6,373, LVT to RVT 4,871); SLVT 16.20 to 2.40%, RVT 72.78 to 82.83%;
+standard-cell leakage -47.4% at SS and -59.9% at TT (-28.5% and -10.0% with
+the SRAMs' typical leakage); setup after recovery +5.1 ps at SS, +112.1 at TT
+and +163.0 at FF in func, every other figure of both modes unchanged,
+including the three hold misses. 2,613 cells stayed SLVT because their swap
+broke setup. The recovered database was not streamed or signed off in this
+run: ``make signoff`` does not build that level yet.

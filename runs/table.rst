@@ -151,3 +151,12 @@ before the tree. Hold before the tree is not a target.
      - 0
      - passes
      - 28,951 (64%)
+   * - 015c
+     - run 015's global route, route stage of a2371d5 (``rst_n`` port buffer, delay cells under the 10 ps hold margin), ECO of 656e438
+     - detailed route (0 markers), GDS, whole sign-off FAIL on a stale pending row (electrical); open: slack (3 hold endpoints)
+     - +6.4 (SS, extracted)
+     - 0
+     - +12.4 (SS), +6.6 (TT), -3.1 (FF, 3 endpoints)
+     - 0
+     - passes
+     - 28,951 (64%)

@@ -18,41 +18,43 @@ picture is runs/placed.png.
 
 ## Targets
 
-Figures are from run 015, sign-off round 015b: `make groute`, `make route`
+Figures are from run 015, sign-off round 015c: `make groute`, `make route`
 and `make signoff SIGNOFF_FLAGS=--record` in the repository's build folder,
-RTL of commit 1ede8e4, flow of commit 656e438 (runs/015-closure.rst), unless a
+RTL of commit 1ede8e4, flow of commit a2371d5 (runs/015-closure.rst), unless a
 row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained 64x64 unit, both passes | 2,400 cycles | 2,237.5 | sign-off bench, run 015b |
+| Sustained 64x64 unit, both passes | 2,400 cycles | 2,237.5 | sign-off bench, run 015c |
 | Lone 64x64 unit (reported, no limit) | | 2,517 cycles | same run |
-| Window read to blended write | 16 cycles | 13 edges at `LANES` 2, 4 and 8; a reused window at `LANES` 8 (scaled) 18 edges, a miss | `make pipeline-check`, run 015b |
-| Tag lookup and hit decision | 1 cycle | every answer in the next cycle, against a shadow tag table | `make pipeline-check`, run 015b |
-| Setup, func, after routing | 0 ps | +8.6 ps at SS, +123.2 at TT, +182.3 at FF | run 015b |
-| Hold, func, after routing | 0 ps | +13.7 ps at SS, +7.2 at TT, -2.1 at FF (1 of 39,917 endpoints, a scan hop) | run 015b |
-| Setup and hold, shift, after routing | 0 ps | setup +599.5 ps at SS; hold as in func (-2.1 ps at FF on the same hop) | run 015b |
-| `rst_n` bound | 889 ps | met by 19.8 ps at SS | run 015b |
-| Clock pin slew at TT | 60 ps | 32.9 ps | run 015b |
-| Port register spread from the mean | 44.45 ps | 26.8 ps at SS | run 015b |
-| Slew, capacitance, fanout | Liberty and SDC | pass; `rst_n` has no port buffer (a miss) | run 015b |
-| Router markers, DRC, LVS | 0, no class beyond a stock block's | 0, pass, pass | run 015b |
-| Static IR drop per rail | 2% | 0.93% VDD, 0.91% VSS | run 015b |
-| Utilization (specification's definition) | 70% | 63.79% | `make utilization`, run 015b |
-| SLVT cells after recovery | at most 32% | 16.14% before recovery (no recovery yet) | `make vt-mix`, run 015b |
-| RVT cells after recovery | at least 35% | 72.83% before recovery | same |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 18 of 20 control (90%) | run 015b |
-| Coverage | 90% lines and branches | 99.51%, 99.13% | run 015b |
+| Window read to blended write | 16 cycles | 13 edges at `LANES` 2, 4 and 8; a reused window at `LANES` 8 (scaled) 18 edges, a miss | `make pipeline-check`, run 015c |
+| Tag lookup and hit decision | 1 cycle | every answer in the next cycle, against a shadow tag table | `make pipeline-check`, run 015c |
+| Setup, func, after routing | 0 ps | +6.4 ps at SS, +124.5 at TT, +185.2 at FF | run 015c |
+| Hold, func, after routing | 0 ps | +12.4 ps at SS, +6.6 at TT, -3.1 at FF (3 of 39,917 endpoints, all scan shift hops) | run 015c |
+| Setup and hold, shift, after routing | 0 ps | setup +595.0 ps at SS; hold as in func (-3.1 ps at FF on the same hops) | run 015c |
+| `rst_n` bound | 889 ps | met by 9.7 ps at SS, through the port buffer | run 015c |
+| Clock pin slew at TT | 60 ps | 31.6 ps | run 015c |
+| Port register spread from the mean | 44.45 ps | 26.7 ps at SS | run 015c |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC | pass | run 015c |
+| Router markers, DRC, LVS | 0, no class beyond a stock block's | 0, pass, pass | run 015c |
+| Static IR drop per rail | 2% | 0.93% VDD, 0.91% VSS | run 015c |
+| Utilization (specification's definition) | 70% | 63.80% | `make utilization`, run 015c |
+| SLVT cells after recovery | at most 32% | 2.40% after `make recover` (16.20% before); the recovered level is not signed off | recovery report, run 015c |
+| RVT cells after recovery | at least 35% | 82.83% after (72.78% before) | same |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 18 of 20 control (90%) | run 015c |
+| Coverage | 90% lines and branches | 99.51%, 99.13% | run 015c |
 
 ## Status
 
-Nothing is signed off. The sign-off run of run 015 (round 015b) printed
-SIGNOFF OPEN: 26 groups passed, and slack and electrical are open on one item
-each, both listed in `signoff/pending`: hold misses by 2.1 ps at FF on one
-scan hop, and `rst_n` reaches the reset synchronizer with no port buffer.
-`make signoff` exited 2, because two of the project's scripts fail: the
-window bound at `LANES` = 8 (listed) and the SRAM clock leads of three SRAMs
-(listed). The outline stays: die 424.152 x 109.080 um (46,266 um2), core
+Nothing is signed off. The last sign-off run, run 015's round 015c, left one
+open item: hold misses by 3.1 ps at FF on three scan shift hops (listed in
+`signoff/pending`). Every setup check, every other hold check, the `rst_n`
+bound, the electrical checks, clocks, routing, DRC, LVS and IR drop pass.
+The run printed FAIL only because the pending row of the electrical checks,
+which the route stage's `rst_n` port buffer closed, was still listed (now
+removed). `make signoff` also fails on two of the project's scripts: the
+window bound at `LANES` = 8 and the SRAM clock leads of three SRAMs (both
+listed). The outline stays: die 424.152 x 109.080 um (46,266 um2), core
 421.848 x 106.920 um (45,104 um2).
 
 RTL freeze stands at commit 6c9d20c with the changes since that reports
@@ -67,7 +69,7 @@ changes, a scan enable tree built by location, and a timing ECO that swaps
 cells only to the SLVT cell of the same layout, so that every wire stays:
 setup at global route before repair went from -174.0 to -43.3 ps, clk skew to
 71.6 ps at SS and mean insertion to 357.7 ps, and after routing the ECO took
-setup from -22.6 to +8.6 ps. The first sign-off round (015a) failed routing,
+setup from -24.4 to +6.3 ps (round 015c). The first sign-off round (015a) failed routing,
 DRC and LVS on the ECO's own database, because extraction had rewritten its
 wires before it was written. The ECO now finds its swaps in one session and
 applies them to the routed database in another.
@@ -83,12 +85,15 @@ database); the project's own checks (window latency and lookup, scan shift,
 four-state reset check, utilization, clock tree, Vt mix), each seen to fail
 on a damaged input and each run by `make signoff`.
 
-What is open: the one hold endpoint and the `rst_n` port buffer (a route-stage
-fix for both is in the flow and was not yet signed off); the SRAM clock leads
-of `u_refcache.g_bank[0]` and both scanner SRAMs (2.2, -7.4 and -17.3 ps at
-SS against 20 to 60 ps); the window bound at `LANES` = 8 for a scaled row that
-reuses a window (18 edges); the leakage recovery ECO, its sign-off level and
-the release. The planned size of about 50,000 cells was low: the block as
+What is open: the three scan hops at -3.1 ps of hold at FF, which held more
+than the 10 ps margin of the pre-route delay cells on the global-route
+estimate; the SRAM clock leads of `u_refcache.g_bank[0]` and both scanner
+SRAMs (2.2, -7.4 and -17.3 ps at SS against 20 to 60 ps); the window bound at
+`LANES` = 8 for a scaled row that reuses a window (18 edges); the leakage
+recovery level: `make recover` and `signoff/obmc_eco.toml` are in and were
+run on run 015c's final database (SLVT 16.20 to 2.40%, standard-cell leakage
+-47.4% at SS, timing as before), but `make signoff` does not build that level yet, and the release
+views and notes are not written. The planned size of about 50,000 cells was low: the block as
 specified needs about 95,000 at four lanes, and fewer lanes cannot meet the
 throughput target (doc/specification.rst, Cell count). `LANES` = 8 works but
 is slower than 4 as built (3,773.5 cycles per unit).
