@@ -156,11 +156,11 @@ measured the block's drop with the supply entering there (OBMC blender
 specification, Power grid). The M8 straps are joined to M9 inside the block,
 and the abstract gives them as pins so that the top can join them too and keeps
 its own wires off them. The block's share of the static drop budget is 2% of
-0.7 V, 14 mV on each rail, measured from the M9 straps inward, and run 014
-measured 0.92% (6.44 mV). The drop of the top's own grid up to the M9 straps
+0.7 V, 14 mV on each rail, measured from the M9 straps inward, and run 015c
+measured 0.93% (6.52 mV) on VDD and 0.91% on VSS. The drop of the top's own grid up to the M9 straps
 comes on top of the block's share. The same run put the block's power on the
-workload at TT at 79.53 mW (15.96 mW of it clock and 1.41 mW leakage), so two
-copies draw about 159 mW.
+workload at TT at 75.08 mW (11.84 mW of it clock and 1.43 mW leakage), so two
+copies draw about 150 mW.
 
 Clocks and resets
 -----------------
@@ -313,12 +313,12 @@ SRAM paths do, and are estimates.
 Status
 ------
 
-Nothing is signed off. The last whole sign-off run, run 014, printed SIGNOFF
-FAIL. Slack and electrical are open, and routing and clocks failed only on
-pending rows that were stale and have since been removed. In mode func setup
-misses by 132.7 ps at SS and hold by 24.2 ps at SS (at ``axi_rid``). In mode shift the scan enable
-tree misses setup by 194.3 ps. The ``rst_n`` bound misses by 35.5 ps, and 185
-pins are over the slew limit at SS. The drop (0.92%), the router markers (0)
-and the utilization (66.71%) pass. The views of run 014's final database
-passed ``make views-check`` at SS and FF (1,664 arcs each). The views of a
-release are written from the leakage-recovered database.
+Nothing is signed off. The last whole sign-off run, run 015's round 015c,
+left one open item: hold misses by up to 3.1 ps at FF on three scan shift hops
+inside the block, in both modes. Every setup check (+6.4 ps at SS), every
+other hold check, the ``rst_n`` bound (+9.7 ps), the electrical checks,
+clocks, routing, DRC, LVS and IR drop (0.93%) pass. None of the three hops
+touches a port, so the port arcs of the views are not affected by it. The
+views above were built and checked on run 014's final database; those of a
+release are written from the leakage-recovered database, which ``make
+recover`` now builds but which is not yet signed off.
