@@ -5,8 +5,9 @@ Integration of the OBMC blender
 1.125 GHz, and the decoder places two copies of it, one for each pipe. Both
 copies use the same views. The ports and their behaviour are specified in the
 Interface of the OBMC blender, and the inside of the block in the OBMC blender
-specification. Figures are from run 014 and from ``make views`` and ``make
-views-check`` on its final database.
+specification. Timing, drop and power figures are from run 015c; those of the
+views are from ``make views`` and ``make views-check`` on run 014's final
+database.
 
 Views
 -----
