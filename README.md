@@ -126,7 +126,7 @@ also needs `rumur` (Debian package).
 | Command | What it does |
 |---|---|
 | `make signoff` | the whole flow to GDS, the whole sign-off run and, beside it, the project's own checks (about 3.5 hours on 8 threads; outside CI; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks beside the flow through detailed placement, then the early sign-off and the floorplan check (1,644 s from a clean checkout of commit 656e438 with an empty HOME, with a sign-off and a routing run beside it) |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks beside the flow through detailed placement, then the early sign-off and the floorplan check (1,404 s from a clean checkout of commit 4d4cd76 with an empty HOME, with no other run beside it) |
 | `make eco` | the timing ECO on the routed database: cells of failing paths, slew drivers and hold captures swapped to another Vt of the same layout on extracted parasitics, applied to the routed database in a session of its own; no wire changes (run 015b: setup -22.6 to +8.6 ps at SS, 133 cells) |
 | `make model` | the Murphi models, with the configurations that must fail |
 | `make bench` | the twelve bench runs outside sign-off |
