@@ -11,7 +11,13 @@ source flow/clock_report.tcl
 set report_dir $route_dir/reports
 file mkdir $report_dir
 open_stage $build_dir/routed.odb
+
+# Typical corner beside the two of the other stages, so no swap here moves a check that only TT sees
+set logic_libs_tt [lmap lib $logic_libs_ss { string map {_SS_ _TT_} $lib }]
+foreach lib $logic_libs_tt { read_liberty $lib }
 load_fast_corner
+define_scene tt -mode default -liberty [concat $logic_libs_tt $macro_libs]
+sta::set_cmd_scene [sta::find_scene ss]
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -19,7 +25,7 @@ proc extract {stem} {
     global platform route_dir
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $route_dir/$stem.spef
-    foreach scene {ss ff} { read_spef -corner $scene $route_dir/$stem.spef }
+    foreach scene {ss tt ff} { read_spef -corner $scene $route_dir/$stem.spef }
 }
 
 # Same size and the same pin shapes, layer by layer
@@ -155,6 +161,90 @@ foreach end $ends {
     puts "eco: [$inst getName] captures a hold miss, kept as [$best getName], hold $best_slack ps at FF"
 }
 
+# Buffers and gates from a register's clock pin back to the port, nearest first
+proc clock_path_cells {iterm} {
+    set cells {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match BUF* $name]} {
+            set input A
+        } elseif {[string match ICG* $name]} {
+            set input CLK
+        } else break
+        lappend cells $inst
+        set net [[$inst findITerm $input] getNet]
+    }
+    return $cells
+}
+
+proc hold_at {pin scene} {
+    get_property [lindex [find_timing_paths -to $pin -path_delay min -scenes $scene] 0] slack
+}
+
+proc in_ps {seconds} { expr {$seconds * 1e12} }
+
+# Hold misses left at FF: the clock buffers that only one side of the path passes through. A buffer
+# on the launch side can go to RVT and one on the capture side to SLVT, where the layout is the same.
+# Each round keeps the one swap that helps the miss most, provided that the worst hold and the hold
+# TNS of the design get no worse and the worst setup stays above the floor (or where it was, if lower).
+proc hold_by_clock_vt {ends setup_floor} {
+    set db [ord::get_db]
+    set kept {}
+    foreach end $ends {
+        set pin [get_pins [lindex $end 0]]
+        while 1 {
+            set path [lindex [find_timing_paths -to $pin -path_delay min -scenes ff] 0]
+            set slack [get_property $path slack]
+            set start [get_property $path startpoint]
+            if {$slack >= 0} break
+            set worst_hold [in_ps [sta::worst_slack_cmd min]]
+            set hold_tns [in_ps [sta::total_negative_slack_cmd min]]
+            set floor [expr {min([in_ps [sta::worst_slack_cmd max]], $setup_floor)}]
+            set launch [clock_path_cells [[sta::sta_to_db_inst [get_cells -of_objects $start]] findITerm CLK]]
+            set capture [clock_path_cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]]
+            set candidates {}
+            foreach inst $launch { if {$inst ni $capture} { lappend candidates [list $inst R] } }
+            foreach inst $capture { if {$inst ni $launch} { lappend candidates [list $inst SL] } }
+            set best ""
+            set best_slack $slack
+            foreach candidate $candidates {
+                lassign $candidate inst flavour
+                set master [$inst getMaster]
+                if {![regexp {^(BUF.*)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base vt] || $vt eq $flavour} continue
+                set other [$db findMaster ${base}_ASAP7_75t_$flavour]
+                if {$other eq "NULL" || ![same_layout $master $other]} continue
+                $inst swapMaster $other
+                set new [hold_at $pin ff]
+                if {$new > $best_slack && [in_ps [sta::worst_slack_cmd min]] >= $worst_hold
+                    && [in_ps [sta::total_negative_slack_cmd min]] >= $hold_tns && [in_ps [sta::worst_slack_cmd max]] >= $floor} {
+                    set best [list $inst $other]
+                    set best_slack $new
+                }
+                $inst swapMaster $master
+            }
+            if {$best eq ""} break
+            lassign $best inst other
+            puts "eco: [$inst getName] to [$other getName] for [get_full_name $pin], hold [format %.1f $best_slack] ps at FF"
+            $inst swapMaster $other
+            lappend kept [$inst getName]
+        }
+    }
+    return [llength $kept]
+}
+
+# Three scan hops missed hold at FF by up to 3.1 ps after routing (run 015c). Each is a bare wire from
+# QN to SI between R flops, which have no slower flavour, and the capture leaves hang on a 46 ps wire
+# at FF, so only the clock can give the time.
+set clock_swaps [hold_by_clock_vt $ends 2.0]
+puts "eco: $clock_swaps clock buffers swapped for hold"
+
 # The swaps go into a list for a session of their own. Extraction rewrites every wire of the
 # database it reads in another encoding, and the GDS streamed from such a database lost 24 M2 shapes
 # and gave 31,992 V1 enclosure markers (run 015), so this session writes no database.
@@ -177,5 +267,6 @@ stage_report eco.swapped
 set handle [open $report_dir/eco.summary.rpt w]
 puts $handle "cells swapped to a flavour of the same layout: [tcl::mathop::+ 0 {*}[dict values $swaps]]"
 puts $handle "drivers of slew misses swapped: $drivers"
+puts $handle "clock buffers swapped for hold: $clock_swaps"
 dict for {pair number} $swaps { puts $handle "$pair $number" }
 close $handle
