@@ -188,7 +188,7 @@ proc hold_at {pin scene} {
     get_property [lindex [find_timing_paths -to $pin -path_delay min -scenes $scene] 0] slack
 }
 
-proc in_ps {seconds} { expr {$seconds * 1e12} }
+proc seconds_to_ps {seconds} { expr {$seconds * 1e12} }
 
 # Hold misses left at FF: the clock buffers that only one side of the path passes through. A buffer
 # on the launch side can go to RVT and one on the capture side to SLVT, where the layout is the same.
@@ -204,9 +204,9 @@ proc hold_by_clock_vt {ends setup_floor} {
             set slack [get_property $path slack]
             set start [get_property $path startpoint]
             if {$slack >= 0} break
-            set worst_hold [in_ps [sta::worst_slack_cmd min]]
-            set hold_tns [in_ps [sta::total_negative_slack_cmd min]]
-            set floor [expr {min([in_ps [sta::worst_slack_cmd max]], $setup_floor)}]
+            set worst_hold [seconds_to_ps [sta::worst_slack_cmd min]]
+            set hold_tns [seconds_to_ps [sta::total_negative_slack_cmd min]]
+            set floor [expr {min([seconds_to_ps [sta::worst_slack_cmd max]], $setup_floor)}]
             set launch [clock_path_cells [[sta::sta_to_db_inst [get_cells -of_objects $start]] findITerm CLK]]
             set capture [clock_path_cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]]
             set candidates {}
@@ -222,8 +222,8 @@ proc hold_by_clock_vt {ends setup_floor} {
                 if {$other eq "NULL" || ![same_layout $master $other]} continue
                 $inst swapMaster $other
                 set new [hold_at $pin ff]
-                if {$new > $best_slack && [in_ps [sta::worst_slack_cmd min]] >= $worst_hold
-                    && [in_ps [sta::total_negative_slack_cmd min]] >= $hold_tns && [in_ps [sta::worst_slack_cmd max]] >= $floor} {
+                if {$new > $best_slack && [seconds_to_ps [sta::worst_slack_cmd min]] >= $worst_hold
+                    && [seconds_to_ps [sta::total_negative_slack_cmd min]] >= $hold_tns && [seconds_to_ps [sta::worst_slack_cmd max]] >= $floor} {
                     set best [list $inst $other]
                     set best_slack $new
                 }
