@@ -1,5 +1,5 @@
 # obmc: leakage recovery on the closed database, its GDS, and the Vt mix of the recovered database
-.PHONY: recover recover-gds vt-mix-recovered vt-mix-recovered-bad damaged-vt
+.PHONY: recover recover-gds vt-mix-recovered vt-mix-recovered-bad damaged-vt scan-shift-recovered
 
 OBMC_ECO ?= build/obmc_eco
 
@@ -24,6 +24,10 @@ recover-gds: $(OBMC_ECO)/final.gds
 # The recovered database is held to the Vt limits.
 vt-mix-recovered:
 	@$(MAKE) --no-print-directory vt-mix REPORT_ODB=$(OBMC_ECO)/final.odb VT_MIX_ENFORCE=1
+
+# Scan shift through every chain of the recovered netlist, in a work area of its own
+scan-shift-recovered: $(OBMC_ECO)/final.v
+	@$(MAKE) --no-print-directory scan-shift GATE_NETLIST=$(OBMC_ECO)/final.v GATESIM=build/gatesim/recovered
 
 # A copy of the recovered database with every logic cell in SLVT, which must fail the limits
 VT_DAMAGED := build/flow/vt_mix_damaged.odb

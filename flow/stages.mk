@@ -1,5 +1,5 @@
 # obmc: clock tree, routing, finish, GDS and the whole sign-off run, from the placed database
-.PHONY: cts groute route eco final gds final-report signoff
+.PHONY: cts groute route eco final gds final-report signoff signoff-scripts
 
 # Included ahead of the Makefile's own settings, so the paths that name targets are set here too.
 FLOW ?= build/flow
@@ -12,6 +12,7 @@ SIGNOFF := signoff
 # The project's own sign-off scripts, each a make target
 SIGNOFF_SCRIPTS := pipeline-check pipeline-check-bad scan-shift scan-shift-bad xcheck xcheck-bad \
   utilization utilization-bad clock-tree clock-tree-bad vt-mix vt-mix-bad
+SIGNOFF_ECO_SCRIPTS := vt-mix-recovered vt-mix-recovered-bad scan-shift-recovered views-check views-check-bad
 
 # As run in the Makefile, with the log and times in the route area
 define route_run
@@ -74,26 +75,42 @@ final: $(OBMC)/final.odb
 gds: $(OBMC)/final.gds
 final-report: $(ROUTE)/reports/final.clocks.rpt
 
-# The whole sign-off run on the final layout, started in the background, and each of the project's own
-# scripts run beside it. The target fails on a verdict other than PASS or OPEN, on a missing verdict
-# line, or on any script that fails. Failures are collected in a file, so the line that calls make for
-# the scripts does nothing else: make -n runs such a line. SIGNOFF_FLAGS=--record writes
-# runs/signoff.csv from the run.
+# Both sign-off levels, the closed block and its leakage-recovered copy, each started in the background
+# as soon as its layout is built, and the project's own scripts run beside them. The target fails on a
+# verdict other than PASS or OPEN, on a missing verdict line, or on any script that fails. Failures are
+# collected in a file, so the line that calls make for the scripts does nothing else: make -n runs such
+# a line. SIGNOFF_FLAGS=--record writes each level's rows of runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 7
+SIGNOFF_LEVELS := obmc obmc_eco
+
+signoff_start = ( $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(1); \
+  echo $$? > $(ROUTE)/signoff.$(1).code ) > $(ROUTE)/logs/signoff.$(1).log 2>&1 < /dev/null & echo "signoff $(1) started"
+
 signoff: $(OBMC)/final.gds
 	@mkdir -p $(ROUTE)/logs
-	@rm -f $(ROUTE)/signoff.failed $(ROUTE)/signoff.code
-	@( $(SIGNOFF) run signoff/obmc.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full; echo $$? > $(ROUTE)/signoff.code ) \
-	  > $(ROUTE)/logs/signoff.log 2>&1 < /dev/null &
-	@for script in $(SIGNOFF_SCRIPTS); do \
+	@rm -f $(ROUTE)/signoff.failed $(ROUTE)/signoff.*.code
+	@$(call signoff_start,obmc)
+	@( $(MAKE) --no-print-directory recover-gds views; echo $$? > $(ROUTE)/signoff.recover.code ) > $(ROUTE)/logs/signoff.recover.log 2>&1 < /dev/null &
+	@$(MAKE) --no-print-directory signoff-scripts SCRIPTS="$(SIGNOFF_SCRIPTS)"
+	@while [ ! -e $(ROUTE)/signoff.recover.code ]; do sleep 20; done; \
+	if [ "$$(cat $(ROUTE)/signoff.recover.code)" = 0 ]; then $(call signoff_start,obmc_eco); else \
+	  tail -20 $(ROUTE)/logs/signoff.recover.log; echo "recovery or views" >> $(ROUTE)/signoff.failed; echo 1 > $(ROUTE)/signoff.obmc_eco.code; fi
+	@$(MAKE) --no-print-directory signoff-scripts SCRIPTS="$(SIGNOFF_ECO_SCRIPTS)"
+	@for level in $(SIGNOFF_LEVELS); do \
+	  while [ ! -e $(ROUTE)/signoff.$$level.code ]; do sleep 20; done; code=$$(cat $(ROUTE)/signoff.$$level.code); \
+	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(ROUTE)/logs/signoff.$$level.log | tail -1); \
+	  echo "$${verdict:-signoff $$level printed no verdict (exit $$code)}"; \
+	  case "$$verdict" in \
+	    "SIGNOFF PASS"*|"SIGNOFF OPEN"*) test "$$code" = 0 || echo "signoff $$level exit $$code" >> $(ROUTE)/signoff.failed ;; \
+	    *) tail -30 $(ROUTE)/logs/signoff.$$level.log; echo "signoff $$level: $${verdict:-no verdict}" >> $(ROUTE)/signoff.failed ;; \
+	  esac; \
+	done
+	@test ! -e $(ROUTE)/signoff.failed || { cat $(ROUTE)/signoff.failed; exit 1; }
+
+# Each script into its log; a failure is added to the list of the signoff target
+signoff-scripts:
+	@for script in $(SCRIPTS); do \
 	  if $(MAKE) --no-print-directory $$script > $(ROUTE)/logs/script.$$script.log 2>&1; then echo "script $$script: pass"; \
 	  else tail -20 $(ROUTE)/logs/script.$$script.log; echo "script $$script: FAIL"; echo "script $$script" >> $(ROUTE)/signoff.failed; fi; \
 	done
-	@while [ ! -e $(ROUTE)/signoff.code ]; do sleep 20; done; code=$$(cat $(ROUTE)/signoff.code); \
-	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(ROUTE)/logs/signoff.log | tail -1); \
-	echo "$${verdict:-signoff printed no verdict (exit $$code)}"; \
-	case "$$verdict" in \
-	  "SIGNOFF PASS"*|"SIGNOFF OPEN"*) test "$$code" = 0 || echo "signoff exit $$code" >> $(ROUTE)/signoff.failed ;; \
-	  *) tail -30 $(ROUTE)/logs/signoff.log; echo "signoff: $${verdict:-no verdict}" >> $(ROUTE)/signoff.failed ;; \
-	esac
-	@test ! -e $(ROUTE)/signoff.failed || { cat $(ROUTE)/signoff.failed; exit 1; }
