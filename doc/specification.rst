@@ -119,12 +119,13 @@ SRAM takes the read address of the step that completes a vertical window
 
 With a scaled reference, an output row can reuse the window of the row
 before it, with no read of its own. Such a row is held to the same limit,
-counted from the read that completed the window. At ``LANES`` = 2 and 4 it is
-written 15 edges after that read. At ``LANES`` = 8 an upscaled luma row that
-reuses a window misses its issue parity once and is written 18 edges after
-the read (``make pipeline-check``, scaled case), which breaks the limit. The
-hardened block has 4 lanes, so only the accepted 8-lane configuration is
-affected. The fix is in the walk's parity rule and is open.
+counted from the read that completed the window. At ``LANES`` = 2 and 4 it
+issues two cycles after that read and is written 15 edges after it. At
+``LANES`` = 8 a luma row that reuses a window needs the other issue parity
+from the row that read it (see Buffer ports). It has no line to look up, so it
+issues in the cycle after the read and is written 14 edges after it. A chroma row that reuses a window is
+written 15 edges after the read, as at 4 lanes. These are the figures of the
+scaled case of ``make pipeline-check`` in run 016.
 
 Buffer ports
 ~~~~~~~~~~~~
@@ -133,14 +134,22 @@ Each buffer SRAM has one port. A blend reads its word at the end of ``T + 8``
 and writes it at the end of ``T + 13``, five edges apart, an odd number.
 
 A step is looked up in the two cycles before its issue, one line in each, so
-the sequencer attempts an issue at most every second cycle for every ``LANES``
-value. When ``LANES`` is 2 or 4 the attempts fall on even cycles. At
-``LANES`` = 8 a step that blends into luma SRAM ``s`` issues only on cycles of
-parity ``s``, and a step that misses its parity moves the next attempt by one
-cycle instead of two. Chroma steps have no parity rule of their own. Only a
-luma parity miss moves the attempts, so all chroma steps between two luma jobs
-issue on one parity. Every blend read of one SRAM then falls on one parity of
-edges and every blend write on the other, so blends never collide. The
+steps that fetch issue at least two cycles apart. When ``LANES`` is 2 or 4
+every step is attempted on an even cycle. At ``LANES`` = 8 a step that blends
+into luma SRAM ``s`` issues only on cycles of parity ``s``. Consecutive luma
+rows are in different SRAMs, so each luma output row needs the other parity
+from the one before it. The sequencer judges a luma step's parity when the step
+enters the issue stage, two cycles before its attempt. If that attempt would
+fall on the wrong parity, a step that fetches stays in the lookup stage for one
+more cycle and looks up its line A again, so it issues three cycles after the
+step before it. A step without a fetch has no line to look up, so it is
+attempted in the next cycle, one cycle after the step before it. The parity
+is still checked at the attempt, where a miss moves the next attempt by one
+cycle instead of two, but in the bench runs of run 016 no step missed it
+there. Chroma steps have no parity rule of their own. Only a luma step moves
+the attempts, so all chroma steps between two luma jobs issue on one parity.
+Every blend read of one SRAM then falls on one parity of edges and every blend
+write on the other, so blends never collide. The
 prediction buffer asserts this for every access. The input writer and output
 reader take the cycles that no blend uses, in turn.
 
@@ -149,8 +158,8 @@ Corner dependency
 
 A blend reads its word five edges before the previous blend of that word
 writes it back only if the two steps issue less than six cycles apart. Every
-strip starts with seven steps that only fetch, and issue attempts are two
-cycles apart, so the first blend of any job comes at least 16 cycles after the
+strip starts with seven steps that only fetch, and steps that fetch issue at
+least two cycles apart, so the first blend of any job comes at least 16 cycles after the
 last blend of the job before it, for every ``LANES`` value. The drain between the above and left passes is therefore part
 of the strip walk, and the sequencer carries an assertion that no blend issues
 within five cycles of an earlier blend of the same word.
@@ -1192,9 +1201,9 @@ That is 1,104 x 8 = 8,832 samples of horizontal filtering and 1,104 x 2 =
    * - sequencer unit test, LANES = 2 (commit 868e1af)
      - 4,456
      - 2,208 steps a unit, ideal 4,416
-   * - sequencer unit test, LANES = 8 (commit 868e1af)
-     - 3,784
-     - 1,104 steps a unit
+   * - sequencer unit test, LANES = 8 (run 016)
+     - 2,760
+     - 1,104 steps a unit, 512 of them luma output rows
 
 The sustained figure is 29.5 cycles (1.3%) above the steps alone, and 162.5
 cycles inside the target. In the sustained case the next unit's luma rows are
@@ -1208,9 +1217,10 @@ pipeline fill and the output of the last final rows.
 
 Below four lanes the target cannot be met: the same unit needs 8,832 / 2 =
 4,416 cycles of filtering. At ``LANES`` = 8 the RTL as built gains nothing,
-because a step still takes two cycles of lookup slots and luma parity misses
-add more (3,784 cycles measured). ``LANES`` = 4 is therefore the only size
-that meets the target.
+because a step still takes two cycles of lookup slots, and a luma output row
+takes a third to reach the issue parity of its SRAM (see Buffer ports). That
+is 2,208 + 512 cycles of steps, and the sequencer unit test measures 2,760 (3,784 at commit 868e1af, when a row found its parity only at
+the attempt). ``LANES`` = 4 is therefore the only size that meets the target.
 
 Cell count
 ~~~~~~~~~~
@@ -1440,10 +1450,76 @@ hops into SI pins held more than 10 ps on the global-route estimate and
 missed by up to 3.1 ps at FF after routing (run 015c).
 
 The post-route ECO works on the extraction itself and changes cells only to
-the SLVT cell of the same layout, so every wire stays and the layout needs no
-new route. It swaps the cells of each path that misses setup at SS, takes
-back the swaps on any path that then misses hold at FF, and repeats for up to
-eight rounds.
+another Vt of the same layout, so every wire stays and the layout needs no
+new route. It swaps the cells of each path that misses setup at SS to SLVT,
+takes back the swaps on any path that then misses hold at FF, and repeats for
+up to eight rounds. A hold miss that is left gets the clock instead. The ECO
+walks both clock paths of the miss back to the port and tries each buffer
+that only one side passes through, RVT on the launch side and SLVT on the
+capture side. It keeps the one swap that helps the miss most, as long as the
+worst hold and the hold TNS of the whole block get no worse and setup stays
+above 2 ps, and repeats until the miss is met or no swap helps. It times SS,
+TT and FF. The three scan hops of run 015c are a bare wire from QN to SI
+between RVT flops, with 613 ps of setup to spare, and their capture leaves
+hang on a 46 ps wire at FF. Two leaf buffers of the launch side went to RVT
+(``clkbuf_leaf_2_clk`` for the two hops from the scanner, and
+``clkbuf_leaf_85_clk``), which put the hops at +2.4 and +4.8 ps at FF on the
+ECO's extraction.
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+Closure spends SLVT and LVT wherever timing asks for them, so the closed
+block holds about 16% SLVT cells. The recovery ECO (``make recover``) then
+moves cells back toward RVT on the closed, routed database and writes the
+level ``obmc_eco``. A swap only gives a cell the master of another Vt with the
+same size, pin names and pin shapes, so no wire changes and only the GDS is
+written again. Every swap is checked for that, and the stage stops on a master
+of another footprint.
+
+The stage works in two steps, SLVT to LVT and then LVT to RVT, twice over.
+In each step a cell is swapped unless it sits on a path with less than 5 ps of
+setup, drives a cell on such a path, or loads a net whose hold slack is under
+5 ps, since a slower cell also slows the slew it drives and lightens the load
+of its drivers. The block is then timed
+again in both modes at SS, TT and FF on the extraction of the routed layout,
+and swaps on paths that fell under either margin, or that broke a slew or
+capacitance limit, are undone half at a time until nothing is broken. The
+clock network (buffers, gates and the registers that they clock) keeps its
+cells. Mode ``shift`` is timed in a session of its own with clock gates that
+pass edges when held open, as sign-off times them.
+
+On run 016's closed database the recovery gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closed (``obmc``)
+     - Recovered (``obmc_eco``)
+   * - SLVT cells
+     - 16.20%
+     - 2.38%
+   * - LVT cells
+     - 11.02%
+     - 14.77%
+   * - RVT cells
+     - 72.78%
+     - 82.85%
+   * - standard-cell leakage at SS
+     - 1.753 mW
+     - 0.922 mW (-47.4%)
+   * - standard-cell leakage at TT
+     - 0.232 mW
+     - 0.093 mW (-59.9%)
+   * - setup at SS, func
+     - +6.2 ps
+     - +5.1 ps
+
+Of the 2,662 cells left in SLVT, 2,592 stay because the slower cell broke
+setup and 68 are clock cells. Paths that close only on SLVT therefore stay on
+it, and the recovered mix meets the limits of at most 32% SLVT and at least
+35% RVT by a wide margin.
 
 Timing of a flat block
 ~~~~~~~~~~~~~~~~~~~~~~

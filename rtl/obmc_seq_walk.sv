@@ -6,7 +6,9 @@
 // be ready while the current one is walked. The step generator walks a strip
 // row by row, and each step passes a lookup stage and an issue stage. The
 // issue stage is the only place that waits: a step that finds a line absent,
-// its buffer row not held, or the wrong cycle parity is looked up again.
+// its buffer row not held, or the wrong cycle parity is looked up again. At
+// eight lanes a luma step whose attempt would fall on the wrong parity is moved
+// by a cycle as it enters the issue stage.
 module obmc_seq_walk #(
   parameter int LANES = 4,
   localparam int SW = (LANES >= 4) ? 8 : 4
@@ -440,7 +442,12 @@ module obmc_seq_walk #(
 
   assign issue = attempt && lines_ok && held_ok && parity_ok && cfg_loaded;
   assign fail = attempt && !issue;
-  assign advance = !lookup_b && (!is_valid || issue);
+
+  // At eight lanes advance is set with the slot pairs below
+  if (LANES != 8) begin : g_advance
+    assign advance = !lookup_b && (!is_valid || issue);
+  end
+
   assign ls_load = !ls_valid || (advance && ls_valid);
   assign gen_take = ls_load && gen_valid;
 
@@ -555,8 +562,24 @@ module obmc_seq_walk #(
   assign is_fetch_next = advance ? ls_fetch : is_fetch;
   assign is_ref_row_next = advance ? ls_ref_row : is_ref_row;
 
-  // A parity miss shifts the slot pair by one cycle instead of two
-  assign lookup_b_next = !lookup_b && !(fail && !parity_ok);
+  // At eight lanes a luma row is judged on its parity as it enters the issue
+  // stage, two cycles ahead of its attempt, because a miss found at the attempt
+  // costs the slot pair already spent and a replay. A row without a fetch has
+  // nothing to look up and issues in the next cycle. A fetching row stays in
+  // the lookup stage for a cycle and looks up line A again, so it attempts
+  // three cycles after the last issue.
+  if (LANES == 8) begin : g_slots
+    logic entering;
+    logic realign;
+
+    assign entering = !lookup_b && (!is_valid || issue);
+    assign realign = entering && ls_valid && ls_emit && e[ls_tag].plane == 2'd0 && ls_buf_row[0] != cycle_odd;
+    assign advance = entering && !(realign && ls_fetch);
+    assign lookup_b_next = !lookup_b && !(fail && !parity_ok) && !realign;
+  end else begin : g_slots
+    // A parity miss shifts the slot pair by one cycle instead of two
+    assign lookup_b_next = !lookup_b && !(fail && !parity_ok);
+  end
   assign replay_next = fail || (replay && lookup_b);
 
   always_comb begin
