@@ -184,6 +184,26 @@ proc clock_path_cells {iterm} {
     return $cells
 }
 
+# Whether a clock buffer feeds an SRAM clock pin, through the buffers and gates below it
+proc feeds_sram_clock {inst} {
+    set frontier [list $inst]
+    while {[llength $frontier]} {
+        set next {}
+        foreach cell $frontier {
+            set output [expr {[string match ICG* [[$cell getMaster] getName]] ? "GCLK" : "Y"}]
+            foreach iterm [[[$cell findITerm $output] getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                set master [$load getMaster]
+                if {[$master isBlock]} { return 1 }
+                if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} { lappend next $load }
+            }
+        }
+        set frontier $next
+    }
+    return 0
+}
+
 proc hold_at {pin scene} {
     get_property [lindex [find_timing_paths -to $pin -path_delay min -scenes $scene] 0] slack
 }
@@ -194,6 +214,8 @@ proc seconds_to_ps {seconds} { expr {$seconds * 1e12} }
 # on the launch side can go to RVT and one on the capture side to SLVT, where the layout is the same.
 # Each round keeps the one swap that helps the miss most, provided that the worst hold and the hold
 # TNS of the design get no worse and the worst setup stays above the floor (or where it was, if lower).
+# A buffer above an SRAM clock is left alone, because it would move the SRAM's planned lead on its
+# drivers: a leaf buffer to RVT took two buffer SRAMs from 37 to 20 ps (run 016).
 proc hold_by_clock_vt {ends setup_floor} {
     set db [ord::get_db]
     set kept {}
@@ -219,7 +241,7 @@ proc hold_by_clock_vt {ends setup_floor} {
                 set master [$inst getMaster]
                 if {![regexp {^(BUF.*)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base vt] || $vt eq $flavour} continue
                 set other [$db findMaster ${base}_ASAP7_75t_$flavour]
-                if {$other eq "NULL" || ![same_layout $master $other]} continue
+                if {$other eq "NULL" || ![same_layout $master $other] || [feeds_sram_clock $inst]} continue
                 $inst swapMaster $other
                 set new [hold_at $pin ff]
                 if {$new > $best_slack && [seconds_to_ps [sta::worst_slack_cmd min]] >= $worst_hold
