@@ -123,9 +123,21 @@ counted from the read that completed the window. At ``LANES`` = 2 and 4 it
 issues two cycles after that read and is written 15 edges after it. At
 ``LANES`` = 8 a luma row that reuses a window needs the other issue parity
 from the row that read it (see Buffer ports). It has no line to look up, so it
-issues in the cycle after the read and is written 14 edges after it. A chroma row that reuses a window is
-written 15 edges after the read, as at 4 lanes. These are the figures of the
-scaled case of ``make pipeline-check`` in run 016.
+issues in the cycle after the read and is written 14 edges after it. A chroma
+row that reuses a window is written 15 edges after the read, as at 4 lanes.
+These are the figures of the scaled case of ``make pipeline-check`` in run
+016, whose references are at most twice as small as the frame, so at most one
+row reuses a window.
+
+A reference up to 16 times smaller is legal, and then several rows in a row
+reuse one window. Each further row issues two cycles after the one before
+it, so the limit breaks from the third row on, at every ``LANES`` value. The
+upscaled case of ``make pipeline-check`` (references 4 and 8 times smaller)
+stops at 17 edges at ``LANES`` = 2, 4 and 8. With the stop at the limit
+turned into a message in a copy of the checker, its rows at ``LANES`` = 4
+reach 19 edges at 1:4 and 27 at 1:8, and 451 of its 623 reusing rows are over
+16 (run 016). This is an open miss of the limit, and no fix is designed yet.
+The bench's own compare of the upscaled case with the model passes.
 
 Buffer ports
 ~~~~~~~~~~~~
@@ -1459,12 +1471,14 @@ that only one side passes through, RVT on the launch side and SLVT on the
 capture side. It keeps the one swap that helps the miss most, as long as the
 worst hold and the hold TNS of the whole block get no worse and setup stays
 above 2 ps, and repeats until the miss is met or no swap helps. It times SS,
-TT and FF. The three scan hops of run 015c are a bare wire from QN to SI
-between RVT flops, with 613 ps of setup to spare, and their capture leaves
-hang on a 46 ps wire at FF. Two leaf buffers of the launch side went to RVT
-(``clkbuf_leaf_2_clk`` for the two hops from the scanner, and
-``clkbuf_leaf_85_clk``), which put the hops at +2.4 and +4.8 ps at FF on the
-ECO's extraction.
+TT and FF. A buffer above an SRAM clock is never a candidate, because it
+would move the SRAM's lead on its drivers (a leaf buffer to RVT took two
+buffer SRAMs from 37 to 20 ps in run 016). The three scan hops of run 015c
+are a bare wire from QN to SI between RVT flops, with 613 ps of setup to
+spare, and their capture leaves hang on a 46 ps wire at FF. In run 016
+``clkbuf_leaf_2_clk`` went to RVT on the launch side of the two hops from the
+scanner and ``clkbuf_leaf_83_clk_regs`` to SLVT on the capture side of the
+third, which put them at +2.4 and +2.0 ps at FF on the ECO's extraction.
 
 Leakage recovery
 ~~~~~~~~~~~~~~~~

@@ -863,6 +863,41 @@ def case_scaled():
     return builder
 
 
+def case_upscaled():
+    builder = CaseBuilder("upscaled", "Upscaled references: 1:4 and 1:8 in both directions against a 128x96 frame.",
+                          109, dirty=True)
+    rng = builder.rng
+    sizes = [(32, 24)] * 4 + [(16, 12)] * 3
+    images = [Image(rng, w, h, True) for w, h in sizes]
+    memory = MemoryMap(rng, 0x00E0000000)
+    for image in images:
+        memory.place(image)
+
+    # Vertical steps of a quarter and an eighth of a row, so up to three or
+    # seven output rows in a row share one window
+    while True:
+        plan = FramePlan(128, 96, 12)
+        plan.refs = {ref: images[ref - 1] for ref in range(1, 8)}
+        plan.build(rng, Policy(by_size={12: {NONE: 1, SPLIT: 4}}))
+        assign_modes(rng, plan, list(range(1, 8)), 96, intra=0.2)
+        chosen = pick(rng, plan, 1, lambda b: plan.eligible(b, True, True) and b.w4 * b.h4 >= 128)
+        chosen += pick(rng, plan, 8, lambda b: plan.eligible(b, True, True))
+        used = {other.ref for block in chosen for other, *_ in plan.neighbors(block)}
+        beats = sum(om.block_beats(b.size) for b in chosen)
+        if len(chosen) == 9 and len(used) == 7 and beats < 2500:
+            break
+        for block in chosen:
+            block.obmc = False
+    builder.add_frame(plan)
+    builder.run()
+    steps = {(job.step_x, job.step_y) for job in builder.result.model.jobs}
+    if not {(256, 256), (128, 128)} <= steps:
+        raise SystemExit("upscaled: steps %s lack 1:4 or 1:8" % sorted(steps))
+    builder.write()
+    summary(builder)
+    return builder
+
+
 def case_mismatch():
     builder = CaseBuilder("mismatch", "Commands that do not match their records pass the prediction through.",
                           107, dirty=True)
@@ -1021,8 +1056,8 @@ def case_thrash():
 
 def main():
     os.makedirs(CASE_DIR, exist_ok=True)
-    for case in (case_smoke, case_workload, case_sizes, case_edges, case_tiles, case_scaled, case_mismatch,
-                 case_thrash):
+    for case in (case_smoke, case_workload, case_sizes, case_edges, case_tiles, case_scaled, case_upscaled,
+                 case_mismatch, case_thrash):
         case()
 
 

@@ -164,12 +164,39 @@ takes two cycles of lookup slots, so 8 lanes stay slower than 4.
    * - ``make synth``, ``cmp`` with the main build
      - identical
 
-Not checked
------------
+Upscaled references
+-------------------
 
-The bench's scaled references go down to 1:2, so at most one row reuses a
+The bench's scaled references went down to 1:2, so at most one row reused a
 window. The interface admits a reference up to 16 times smaller than the
-frame, where one read can complete a window that several rows reuse. At
-4 lanes, and for chroma rows at 8, each further row comes two cycles later, so
-at 1:4 the third row would be written 19 edges after the read. No case drives
-this, and by our reasoning the limit is not met there at any width.
+frame, where one read can complete a window that several rows reuse. A new
+case, ``upscaled`` (model/gen_cases.py, references 4 and 8 times smaller than
+a 128x96 frame), now runs in ``make pipeline-check``. It fails at every width::
+
+    BENCH FAIL: window latency: plane 0 row 2 reuses the window read at edge 912 and is written at edge 929, 17 edges against the limit of 16 (clk edge 929)
+
+That is ``LANES`` = 4 (``LANES`` = 2 stops on the same row, ``LANES`` = 8 on
+row 8 at 17 edges). Rows that reuse a window issue two cycles apart, so the
+third row of a 1:4 window is written at 17 edges and the fourth at 19. With
+the stop turned into a message in a copy of the checker (every other check in
+force, the runs ending in BENCH PASS with all 880 beats exact):
+
+.. list-table:: Rows that reuse a window, upscaled case
+   :header-rows: 1
+
+   * - Run
+     - Longest
+     - Checked
+     - Over 16 edges, by edges
+   * - ``LANES`` = 4, seeds 1, 2, 3 and 5 (the same)
+     - 27
+     - 623
+     - 451: 17 x 169, 19 x 147, 21 x 41, 23 x 36, 25 x 33, 27 x 25
+   * - ``LANES`` = 8, seed 5
+     - 27
+     - 623
+     - 249: 17 x 83, 18 x 18, 19 x 67, 20 x 15, 21 x 20, 23 x 18, 25 x 18, 27 x 10
+
+Only a 1:8 window is shared by enough rows to reach 21 to 27 edges. The miss
+stands in the open items. The bench's compare of the case with the model
+passes (880 beats exact at ``LANES`` = 4).

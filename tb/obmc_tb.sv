@@ -1698,7 +1698,7 @@ module obmc_tb;
     profile_stress();
     case (test_name)
       "workload": test_workload();
-      "sizes", "edges", "tiles", "scaled", "mismatch", "smoke": test_case(test_name);
+      "sizes", "edges", "tiles", "scaled", "upscaled", "mismatch", "smoke": test_case(test_name);
       "axi_stress": test_axi_stress();
       "reset_traffic": test_reset_traffic();
       "reset_min": test_reset_min();

@@ -9,8 +9,9 @@ PIPE_CHECK := tb/obmc_pipeline_check.sv
 PIPE_FAULTS := tests/cases/pipeline_faults.py
 PIPE_TIMEOUT := 300
 
-# Short runs at each LANES value. The scaled case has windows that advance by 0 to 2 rows.
-PIPE_RUNS := test=smoke,seed=7 test=scaled,seed=5
+# Short runs at each LANES value. The scaled case has windows that advance by 0 to 2 rows, and the
+# upscaled case windows that up to eight rows in a row reuse.
+PIPE_RUNS := test=smoke,seed=7 test=scaled,seed=5 test=upscaled,seed=13
 
 # A run passes on the bench's verdict, and only if the checker printed its figures.
 # $(1) bench, $(2) runs, $(3) log folder, $(4) label
