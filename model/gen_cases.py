@@ -835,13 +835,12 @@ def case_tiles():
     return builder
 
 
-def case_scaled():
-    builder = CaseBuilder("scaled", "Scaled references: 2:1, 1:2, mixed and uneven ratios against a 128x96 frame.",
-                          106, dirty=True)
+def scaled_frame(builder, sizes, base):
+    """Adds one 128x96 frame whose seven references have the given sizes, with nine OBMC blocks
+    that together use every reference."""
     rng = builder.rng
-    sizes = [(256, 192), (64, 48), (256, 48), (64, 192), (192, 72), (128, 96), (100, 150)]
     images = [Image(rng, w, h, True) for w, h in sizes]
-    memory = MemoryMap(rng, 0x00C0000000)
+    memory = MemoryMap(rng, base)
     for image in images:
         memory.place(image)
     while True:
@@ -858,6 +857,13 @@ def case_scaled():
         for block in chosen:
             block.obmc = False
     builder.add_frame(plan)
+
+
+def case_scaled():
+    builder = CaseBuilder("scaled", "Scaled references: 2:1, 1:2, mixed and uneven ratios against a 128x96 frame.",
+                          106, dirty=True)
+    scaled_frame(builder, [(256, 192), (64, 48), (256, 48), (64, 192), (192, 72), (128, 96), (100, 150)],
+                 0x00C0000000)
     builder.write()
     summary(builder)
     return builder
@@ -866,29 +872,10 @@ def case_scaled():
 def case_upscaled():
     builder = CaseBuilder("upscaled", "Upscaled references: 1:4 and 1:8 in both directions against a 128x96 frame.",
                           109, dirty=True)
-    rng = builder.rng
-    sizes = [(32, 24)] * 4 + [(16, 12)] * 3
-    images = [Image(rng, w, h, True) for w, h in sizes]
-    memory = MemoryMap(rng, 0x00E0000000)
-    for image in images:
-        memory.place(image)
 
-    # Vertical steps of a quarter and an eighth of a row, so up to three or
-    # seven output rows in a row share one window
-    while True:
-        plan = FramePlan(128, 96, 12)
-        plan.refs = {ref: images[ref - 1] for ref in range(1, 8)}
-        plan.build(rng, Policy(by_size={12: {NONE: 1, SPLIT: 4}}))
-        assign_modes(rng, plan, list(range(1, 8)), 96, intra=0.2)
-        chosen = pick(rng, plan, 1, lambda b: plan.eligible(b, True, True) and b.w4 * b.h4 >= 128)
-        chosen += pick(rng, plan, 8, lambda b: plan.eligible(b, True, True))
-        used = {other.ref for block in chosen for other, *_ in plan.neighbors(block)}
-        beats = sum(om.block_beats(b.size) for b in chosen)
-        if len(chosen) == 9 and len(used) == 7 and beats < 2500:
-            break
-        for block in chosen:
-            block.obmc = False
-    builder.add_frame(plan)
+    # Vertical steps of a quarter and an eighth of a row, so up to four or
+    # eight output rows in a row share one window
+    scaled_frame(builder, [(32, 24)] * 4 + [(16, 12)] * 3, 0x00E0000000)
     builder.run()
     steps = {(job.step_x, job.step_y) for job in builder.result.model.jobs}
     if not {(256, 256), (128, 128)} <= steps:
