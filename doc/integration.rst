@@ -5,9 +5,9 @@ Integration of the OBMC blender
 1.125 GHz, and the decoder places two copies of it, one for each pipe. Both
 copies use the same views. The ports and their behaviour are specified in the
 Interface of the OBMC blender, and the inside of the block in the OBMC blender
-specification. Timing, drop and power figures are from run 015c; those of the
-views are from ``make views`` and ``make views-check`` on run 014's final
-database.
+specification. Timing, drop and power figures and the views are from run
+016, round 016b, the release run of both levels (``make signoff``, with
+``make views`` and ``make views-check`` on the recovered database).
 
 Views
 -----
@@ -157,11 +157,12 @@ measured the block's drop with the supply entering there (OBMC blender
 specification, Power grid). The M8 straps are joined to M9 inside the block,
 and the abstract gives them as pins so that the top can join them too and keeps
 its own wires off them. The block's share of the static drop budget is 2% of
-0.7 V, 14 mV on each rail, measured from the M9 straps inward, and run 015c
-measured 0.93% (6.52 mV) on VDD and 0.91% on VSS. The drop of the top's own grid up to the M9 straps
-comes on top of the block's share. The same run put the block's power on the
-workload at TT at 75.08 mW (11.84 mW of it clock and 1.43 mW leakage), so two
-copies draw about 150 mW.
+0.7 V, 14 mV on each rail, measured from the M9 straps inward, and the release
+run (run 016) measured 0.93% (6.51 mV) on VDD and 0.91% on VSS for the
+recovered block. The drop of the top's own grid up to the M9 straps comes on
+top of the block's share. The same run put the recovered block's power on the
+workload at TT at 74.29 mW (11.84 mW of it clock and 1.27 mW leakage), so two
+copies draw about 149 mW.
 
 Clocks and resets
 -----------------
@@ -301,12 +302,12 @@ ways:
 * Setup and hold are single values for an ideal input transition, since the
   views are written without a driving cell.
 * A clock-to-output table takes the load on the output driver alone and leaves
-  out the output net's own wire. Against the block's own timing it read 0.4 to
-  2.9 ps early at SS and up to 1.8 ps early at FF.
+  out the output net's own wire. Against the block's own timing it read up to
+  2.3 ps early at SS and 1.4 ps early at FF (run 016, ``scan_out[0]``).
 * The FF view gives the fast corner's clock to output, so hold at the top is
   checked with it.
 
-The SRAMs have only a typical view. In run 014 no port arc's worst path passes
+The SRAMs have only a typical view. In run 016 no port arc's worst path passes
 an SRAM (``make views-check`` counts them), so the SS and FF views do not rest
 on it. The power and drop figures above and the block's internal timing of
 SRAM paths do, and are estimates.
@@ -314,12 +315,13 @@ SRAM paths do, and are estimates.
 Status
 ------
 
-Nothing is signed off. The last whole sign-off run, run 015's round 015c,
-left one open item: hold misses by up to 3.1 ps at FF on three scan shift hops
-inside the block, in both modes. Every setup check (+6.4 ps at SS), every
-other hold check, the ``rst_n`` bound (+9.7 ps), the electrical checks,
-clocks, routing, DRC, LVS and IR drop (0.93%) pass. None of the three hops
-touches a port, so the port arcs of the views are not affected by it. The
-views above were built and checked on run 014's final database; those of a
-release are written from the leakage-recovered database, which ``make
-recover`` now builds but which is not yet signed off.
+Release 1.0 is signed off at both levels, the closed block ``obmc`` and the
+recovered ``obmc_eco`` that these views come from (Release notes, OBMC
+blender 1.0). Setup and hold are met in both modes at SS, TT and FF, and the
+electrical checks, clocks, routing, DRC, LVS and IR drop pass. Two of the
+project's own checks remain open, and neither changes a view. Rows that reuse
+a vertical window of a reference 4 or 8 times smaller than the frame are
+written up to 27 cycles after the read that completed it, against the
+specification's 16, which delays those output rows but not their values. And
+three SRAM clocks lead their drivers by less than the planned 20 to 60 ps,
+with timing met.

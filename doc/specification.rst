@@ -1503,7 +1503,8 @@ clock network (buffers, gates and the registers that they clock) keeps its
 cells. Mode ``shift`` is timed in a session of its own with clock gates that
 pass edges when held open, as sign-off times them.
 
-On run 016's closed database the recovery gave:
+On run 016's closed database (round 016b) the recovery gave, on the
+stage's own extraction:
 
 .. list-table::
    :header-rows: 1
@@ -1516,10 +1517,10 @@ On run 016's closed database the recovery gave:
      - 2.38%
    * - LVT cells
      - 11.02%
-     - 14.77%
+     - 14.79%
    * - RVT cells
      - 72.78%
-     - 82.85%
+     - 82.83%
    * - standard-cell leakage at SS
      - 1.753 mW
      - 0.922 mW (-47.4%)
@@ -1527,11 +1528,11 @@ On run 016's closed database the recovery gave:
      - 0.232 mW
      - 0.093 mW (-59.9%)
    * - setup at SS, func
-     - +6.2 ps
+     - +6.3 ps
      - +5.1 ps
 
-Of the 2,662 cells left in SLVT, 2,592 stay because the slower cell broke
-setup and 68 are clock cells. Paths that close only on SLVT therefore stay on
+Of the 2,662 cells left in SLVT, 2,591 stay because the slower cell broke
+setup and 69 are clock cells. Paths that close only on SLVT therefore stay on
 it, and the recovered mix meets the limits of at most 32% SLVT and at least
 35% RVT by a wide margin.
 

@@ -160,3 +160,30 @@ before the tree. Hold before the tree is not a target.
      - 0
      - passes
      - 28,951 (64%)
+   * - 016a
+     - run 015's detailed route; ECO of d2fb70e (clock buffer Vt for hold), leakage recovery, both levels (runs/016-release.rst)
+     - GDS of both levels; ``obmc`` FAIL on a stale pending row (slack), ``obmc_eco`` PASS
+     - +6.2 (SS, extracted)
+     - 0
+     - +12.4 (SS), +6.6 (TT), +0.04 (FF)
+     - 0
+     - passes
+     - 28,951 (64%)
+   * - 016 tap trial
+     - run 015's clock tree; SRAM clock taps moved after a first global route (not in the flow)
+     - global route and repair; not routed
+     - -2.4 (SS, global route)
+     - -4.3
+     - +26.1 (SS), +9.0 (FF)
+     - 0
+     - not run
+     - 28,953 (64%)
+   * - 016b
+     - run 015's detailed route; ECO of c72525b (no clock swap above an SRAM clock), leakage recovery, views; release run of both levels (runs/016-release.rst)
+     - GDS of both levels; ``obmc`` PASS, ``obmc_eco`` PASS, with the release bars
+     - +9.5 (SS, extracted); +5.1 after recovery
+     - 0
+     - +12.4 (SS), +6.6 (TT), +0.04 (FF)
+     - 0
+     - passes
+     - 28,951 (64%)

@@ -18,85 +18,80 @@ picture is runs/placed.png.
 
 ## Targets
 
-Figures are from run 015, sign-off round 015c: `make groute`, `make route`
-and `make signoff SIGNOFF_FLAGS=--record` in the repository's build folder,
-RTL of commit 1ede8e4, flow of commit a2371d5 (runs/015-closure.rst), unless a
-row says otherwise.
+Figures are from run 016, round 016b: `make signoff SIGNOFF_FLAGS=--release`
+at commit c72525b in the repository's build folder, whose stages matched
+the checkout by content (runs/016-release.rst). runs/signoff.csv holds the
+figures that round 016a recorded for both levels. The layout up
+to detailed routing is run 015's (runs/015-closure.rst): the RTL of that run
+and of this commit give the same netlist. `obmc` is the closed block, and
+`obmc_eco` the same layout after the leakage-recovery ECO.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | `obmc` | `obmc_eco` |
 |---|---|---|---|
-| Sustained 64x64 unit, both passes | 2,400 cycles | 2,237.5 | sign-off bench, run 015c |
-| Lone 64x64 unit (reported, no limit) | | 2,517 cycles | same run |
-| Window read to blended write | 16 cycles | 13 edges at `LANES` 2, 4 and 8; a reused window at `LANES` 8 (scaled) 18 edges, a miss | `make pipeline-check`, run 015c |
-| Tag lookup and hit decision | 1 cycle | every answer in the next cycle, against a shadow tag table | `make pipeline-check`, run 015c |
-| Setup, func, after routing | 0 ps | +6.4 ps at SS, +124.5 at TT, +185.2 at FF | run 015c |
-| Hold, func, after routing | 0 ps | +12.4 ps at SS, +6.6 at TT, -3.1 at FF (3 of 39,917 endpoints, all scan shift hops) | run 015c |
-| Setup and hold, shift, after routing | 0 ps | setup +595.0 ps at SS; hold as in func (-3.1 ps at FF on the same hops) | run 015c |
-| `rst_n` bound | 889 ps | met by 9.7 ps at SS, through the port buffer | run 015c |
-| Clock pin slew at TT | 60 ps | 31.6 ps | run 015c |
-| Port register spread from the mean | 44.45 ps | 26.7 ps at SS | run 015c |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC | pass | run 015c |
-| Router markers, DRC, LVS | 0, no class beyond a stock block's | 0, pass, pass | run 015c |
-| Static IR drop per rail | 2% | 0.93% VDD, 0.91% VSS | run 015c |
-| Utilization (specification's definition) | 70% | 63.80% | `make utilization`, run 015c |
-| SLVT cells after recovery | at most 32% | 2.40% after `make recover` (16.20% before); the recovered level is not signed off | recovery report, run 015c |
-| RVT cells after recovery | at least 35% | 82.83% after (72.78% before) | same |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 18 of 20 control (90%) | run 015c |
-| Coverage | 90% lines and branches | 99.51%, 99.13% | run 015c |
+| Sustained 64x64 unit, both passes | 2,400 cycles | 2,237.5 | same RTL |
+| Lone 64x64 unit (reported, no limit) | | 2,517 cycles | same RTL |
+| Window read to blended write | 16 cycles | 13 edges at `LANES` 2, 4 and 8; reused windows 15 edges at 2 and 4, 14 (luma) and 15 (chroma) at 8 (`make pipeline-check`) | same RTL |
+| Tag lookup and hit decision | 1 cycle | every answer in the next cycle, against a shadow tag table (`make pipeline-check`) | same RTL |
+| Setup, func, after routing | 0 ps | +9.5 ps at SS, +122.6 at TT, +167.1 at FF | +5.1 ps at SS, +112.0 at TT, +161.4 at FF |
+| Hold, func, after routing | 0 ps | +12.4 ps at SS, +6.6 at TT, +0.04 at FF | +12.4 ps at SS, +6.6 at TT, +0.04 at FF |
+| Setup and hold, shift, after routing | 0 ps | setup +595.0 ps at SS; hold as in func | setup +595.0 ps at SS; hold as in func |
+| `rst_n` bound | 889 ps | met: every setup path at SS holds +9.5 ps or more (+124.1 ps at TT) | met (+122.1 ps at TT) |
+| Clock pin slew at TT | 60 ps | 31.6 ps | 31.6 ps |
+| Slew, capacitance, fanout, port buffers, port register spread | Liberty and SDC, 44.45 ps | pass | pass |
+| Router markers, DRC, LVS | 0, no class beyond a stock block's | 0, pass, pass | 0, pass, pass |
+| Power on the workload at TT (reported) | | 75.09 mW (clock 11.84, leakage 1.43) | 74.29 mW (leakage 1.27) |
+| Static IR drop per rail | 2% | 0.93% VDD (6.52 mV), 0.91% VSS | 0.93% VDD (6.51 mV), 0.91% VSS |
+| Utilization (specification's definition) | 70% | 63.80% (`make utilization`) | same placement |
+| SLVT cells | at most 32% after recovery | 16.20% (closure spends it freely) | 2.38% (`make vt-mix-recovered`) |
+| RVT cells | at least 35% after recovery | 72.78% | 82.83% |
+| Standard-cell leakage at SS / TT | reported | 1.753 / 0.232 mW | 0.922 / 0.093 mW (-47.4%, -59.9%) (`make recover`) |
+| SRAM clock lead on its drivers at SS | 20 to 60 ps (specification) | 21.2 to 42.8 ps on six SRAMs; 2.2, -7.4 and -17.3 ps on cache bank 0 and the two scanner SRAMs, a listed miss (`make clock-tree`) | same clock tree |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 18 of 20 control (90%) | the same |
+| Coverage | 90% lines and branches | 99.51%, 99.13% | the same |
 
 ## Status
 
-Nothing is signed off. The last sign-off run, run 015's round 015c, left one
-open item: hold misses by 3.1 ps at FF on three scan shift hops (listed in
-`signoff/pending`). Every setup check, every other hold check, the `rst_n`
-bound, the electrical checks, clocks, routing, DRC, LVS and IR drop pass.
-The run printed FAIL only because the pending row of the electrical checks,
-which the route stage's `rst_n` port buffer closed, was still listed (now
-removed). `make signoff` also fails on two of the project's scripts: the
-window bound at `LANES` = 8 and the SRAM clock leads of three SRAMs (both
-listed). The outline stays: die 424.152 x 109.080 um (46,266 um2), core
-421.848 x 106.920 um (45,104 um2).
+Both sign-off levels pass: the release run gave "SIGNOFF PASS obmc: 29 passed" and
+"SIGNOFF PASS obmc_eco: 31 passed", with the release bars applied. The recovered level meets
+the Vt mix with 2.38% SLVT and 82.83% RVT, and its standard-cell leakage is
+47.4% lower at SS and 59.9% lower at TT than the closed block's. The views of
+the release (views/, `[[rebuilt]]` in signoff/obmc_eco.toml) pass their own
+check against the block's timing. The outline stays: die 424.152 x 109.080 um
+(46,266 um2), core 421.848 x 106.920 um (45,104 um2).
 
-RTL freeze stands at commit 6c9d20c with the changes since that reports
-called for: the tag array in eight groups with their own reset and allocation
-copies (commit dbe21c8, run 013), and in commit 1ede8e4 (run 014's sign-off
-paths) the lookup compared inside each tag group, the strip base added one
-state later, the AR count registered and the reset synchronizer holding
-`rst_n` itself.
+The design is still not signed off as a whole, because `make signoff` also
+runs the project's own scripts, and two of them fail on listed misses
+(signoff/pending):
 
-Run 015 (runs/015-closure.rst) rebuilt the design from synthesis with those
-changes, a scan enable tree built by location, and a timing ECO that swaps
-cells only to the SLVT cell of the same layout, so that every wire stays:
-setup at global route before repair went from -174.0 to -43.3 ps, clk skew to
-71.6 ps at SS and mean insertion to 357.7 ps, and after routing the ECO took
-setup from -24.4 to +6.3 ps (round 015c). The first sign-off round (015a) failed routing,
-DRC and LVS on the ECO's own database, because extraction had rewritten its
-wires before it was written. The ECO now finds its swaps in one session and
-applies them to the routed database in another.
+* `pipeline-check`: with references 4 and 8 times smaller than the frame,
+  which the interface allows, rows that reuse one vertical window are written
+  up to 27 edges after the read that completed it, against 16 (17 where the
+  check stops, at every `LANES` value). No fix is designed yet. References
+  down to half the frame's size, and unscaled ones, meet the limit (13 and
+  15 edges).
+* `clock-tree`: three SRAM clocks lead their drivers by 2.2, -7.4 and
+  -17.3 ps at SS, against 20 to 60 ps. Timing is met with them. A trial that
+  moves the taps after a first global route put all nine leads within 25.0
+  to 54.3 ps at global route (runs/016-release.rst) and is the next change of
+  the flow.
 
-What is closed: the specification, interface and design review (with the
-review of the second clock plan); the reference model and cases; the RTL of
-every unit at full size; the self-checking bench with all twelve runs passing;
-mutants and coverage in CI; the two Murphi models of the cache; constraints by
-mode; the flow from synthesis to GDS with the timing ECO; setup in every mode
-and corner; routing, DRC, LVS, IR drop and clocks at sign-off; the hand-off
-views and their check (`make views`, `make views-check`, on run 014's
-database); the project's own checks (window latency and lookup, scan shift,
-four-state reset check, utilization, clock tree, Vt mix), each seen to fail
-on a damaged input and each run by `make signoff`.
+Every other script passes, with each `-bad` run failing as it must.
 
-What is open: the three scan hops at -3.1 ps of hold at FF, which held more
-than the 10 ps margin of the pre-route delay cells on the global-route
-estimate; the SRAM clock leads of `u_refcache.g_bank[0]` and both scanner
-SRAMs (2.2, -7.4 and -17.3 ps at SS against 20 to 60 ps); the window bound at
-`LANES` = 8 for a scaled row that reuses a window (18 edges); the leakage
-recovery level: `make recover` and `signoff/obmc_eco.toml` are in and were
-run on run 015c's final database (SLVT 16.20 to 2.40%, standard-cell leakage
--47.4% at SS, timing as before), but `make signoff` does not build that level yet, and the release
-views and notes are not written. The planned size of about 50,000 cells was low: the block as
-specified needs about 95,000 at four lanes, and fewer lanes cannot meet the
-throughput target (doc/specification.rst, Cell count). `LANES` = 8 works but
-is slower than 4 as built (3,773.5 cycles per unit).
+What changed in run 016: the timing ECO fixes hold misses that are left by
+swapping the Vt of clock buffers on one side of the path (the three scan
+hops of run 015c, -3.1 ps at FF, are met, and the worst hold at FF is now
++0.04 ps on a scanner SRAM input); `make signoff`
+builds and signs off both levels; the walk at `LANES` = 8 no longer misses
+its issue parity on reused windows (18 to 15 edges, and 2,749.5 cycles a unit
+instead of 3,772.2), with the 4-lane netlist unchanged.
+
+RTL freeze stands at commit 6c9d20c with the changes that reports called
+for: the tag array in eight groups (commit dbe21c8), the group lookup and
+three timing fixes of run 014's sign-off paths (commit 1ede8e4), and the
+8-lane walk (commit 95c5eeb). The planned size of about 50,000 cells was
+low: the block as specified needs about 95,000 at four lanes, and fewer lanes
+cannot meet the throughput target (doc/specification.rst, Cell count).
+`LANES` = 8 works but is slower than 4 (2,749.5 cycles a unit).
 
 ## Layout of the repository
 
@@ -113,6 +108,7 @@ is slower than 4 as built (3,773.5 cycles per unit).
 | `scripts/` | the floorplan and scan check, layout reports, gate-level netlist tools |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table, run records, report excerpts, the placement and routed pictures, recorded sign-off figures |
+| `views/` | the release's abstract and timing views, written by `make views-release` from the recovered database |
 
 ## Tools
 
@@ -125,9 +121,11 @@ also needs `rumur` (Debian package).
 
 | Command | What it does |
 |---|---|
-| `make signoff` | the whole flow to GDS, the whole sign-off run and, beside it, the project's own checks (about 3.5 hours on 8 threads; outside CI; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks beside the flow through detailed placement, then the early sign-off and the floorplan check (1,404 s from a clean checkout of commit 4d4cd76 with an empty HOME, with no other run beside it) |
-| `make eco` | the timing ECO on the routed database: cells of failing paths, slew drivers and hold captures swapped to another Vt of the same layout on extracted parasitics, applied to the routed database in a session of its own; no wire changes (run 015b: setup -22.6 to +8.6 ps at SS, 133 cells) |
+| `make signoff` | the whole flow to GDS, the leakage recovery and the views, the whole sign-off run of both levels and, beside them, the project's own checks (outside CI; the stage times of runs 015 and 016 add up to about 3.5 hours on 8 threads, the two sign-off runs about 50 minutes side by side, but no clean checkout was timed as one run; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `--release` applies the release bars and compares with that record, never both in one run) |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks beside the flow through detailed placement, then the early sign-off and the floorplan check (1,728 s from a clean checkout of commit f5cb5e2 with an empty HOME, at low priority beside the release run; 1,404 s on commit 4d4cd76 with the machine otherwise idle) |
+| `make eco` | the timing ECO on the routed database: cells of failing paths, slew drivers, hold captures and clock buffers of hold misses swapped to another Vt of the same layout on extracted parasitics, applied to the routed database in a session of its own; no wire changes (round 016b: 211 cells, two of them clock buffers for the three scan hops) |
+| `make recover`, `recover-gds` | the leakage-recovery ECO on the closed database, which writes the level `obmc_eco`, and its GDS |
+| `make vt-mix-recovered` (with `-bad`), `scan-shift-recovered` | Vt limits and scan flush of the recovered database |
 | `make model` | the Murphi models, with the configurations that must fail |
 | `make bench` | the twelve bench runs outside sign-off |
 | `make bench-lanes` | short bench runs at `LANES` = 2 and 8 |
@@ -135,5 +133,5 @@ also needs `rumur` (Debian package).
 | `make pipeline-check`, `pipeline-check-bad` | window latency and lookup checker at `LANES` = 2, 4 and 8, and its faulty copies |
 | `make scan-shift`, `xcheck` (with `-bad` runs) | scan flush and four-state reset check of a gate netlist (`GATE_NETLIST`, default the final one) |
 | `make utilization`, `clock-tree`, `vt-mix` (with `-bad` runs) | layout reports on a database (`REPORT_ODB`, default the final one) |
-| `make views`, `views-check`, `views-check-bad` | LEF, Liberty at SS and FF, netlist, SPEF and SDC of a final database (`VIEWS_ODB`, default the recovered one), and their check against the block's own timing |
+| `make views`, `views-release`, `views-check`, `views-check-bad` | LEF, Liberty at SS and FF, netlist, SPEF and SDC of a final database (`VIEWS_ODB`, default the recovered one), the copy of LEF and Liberty into views/, and their check against the block's own timing |
 | `python3 model/gen_cases.py` | regenerates the cases in tests/cases |
