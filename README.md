@@ -30,7 +30,7 @@ and of this commit give the same netlist. `obmc` is the closed block, and
 |---|---|---|---|
 | Sustained 64x64 unit, both passes | 2,400 cycles | 2,237.5 | same RTL |
 | Lone 64x64 unit (reported, no limit) | | 2,517 cycles | same RTL |
-| Window read to blended write | 16 cycles | 13 edges at `LANES` 2, 4 and 8; reused windows 15 edges at 2 and 4, 14 (luma) and 15 (chroma) at 8 (`make pipeline-check`) | same RTL |
+| Window read to blended write | 16 cycles | 13 edges at `LANES` 2, 4 and 8; reused windows of references down to half the frame's size 15 edges; of references 4 and 8 times smaller 17 edges where the check stops and up to 27 in a copy that does not stop, a listed miss (`make pipeline-check`) | same RTL |
 | Tag lookup and hit decision | 1 cycle | every answer in the next cycle, against a shadow tag table (`make pipeline-check`) | same RTL |
 | Setup, func, after routing | 0 ps | +9.5 ps at SS, +122.6 at TT, +167.1 at FF | +5.1 ps at SS, +112.0 at TT, +161.4 at FF |
 | Hold, func, after routing | 0 ps | +12.4 ps at SS, +6.6 at TT, +0.04 at FF | +12.4 ps at SS, +6.6 at TT, +0.04 at FF |
@@ -97,7 +97,7 @@ cannot meet the throughput target (doc/specification.rst, Cell count).
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes, release notes |
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/` | self-checking top-level testbench, simulation models of kit cells, mutant notes |
 | `model/` | bit-exact reference model and the case generator |
