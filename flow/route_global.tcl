@@ -4,7 +4,7 @@ source flow/clock_report.tcl
 source flow/congestion.tcl
 set report_dir $route_dir/reports
 file mkdir $report_dir
-open_stage $build_dir/cts.odb
+open_stage $build_dir/cts.retap.odb
 load_fast_corner
 
 # The budgets take the register nearest the mean arrival, so the clock wires are estimated first.

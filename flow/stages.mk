@@ -24,14 +24,15 @@ endef
 
 $(ROUTE)/cts.sha: $(OBMC)/placed.odb FORCE
 	@mkdir -p $(ROUTE)
-	$(call stamp,$(OBMC)/placed.odb flow/cts.tcl $(ROUTE_COMMON))
+	$(call stamp,$(OBMC)/placed.odb flow/cts.tcl flow/sram_clocks.tcl $(ROUTE_COMMON))
 $(OBMC)/cts.odb: $(ROUTE)/cts.sha
 	$(call route_run,cts,$(OPENROAD) flow/cts.tcl)
 
 $(ROUTE)/groute.sha: $(OBMC)/cts.odb FORCE
 	@mkdir -p $(ROUTE)
-	$(call stamp,$(OBMC)/cts.odb flow/route_global.tcl flow/congestion.tcl $(ROUTE_COMMON))
+	$(call stamp,$(OBMC)/cts.odb flow/route_retap.tcl flow/route_global.tcl flow/congestion.tcl flow/sram_clocks.tcl $(ROUTE_COMMON))
 $(OBMC)/groute.odb: $(ROUTE)/groute.sha
+	$(call route_run,groute.retap,$(OPENROAD) flow/route_retap.tcl)
 	$(call route_run,groute,$(OPENROAD) flow/route_global.tcl)
 
 $(ROUTE)/route.sha: $(OBMC)/groute.odb FORCE
