@@ -64,12 +64,17 @@ sample boundary. The overlap sizes are those of AV1 section 7.11.3.9
 
 Within a pass each neighbor is one job. A job is cut into column strips of
 ``SW`` samples, where ``SW`` is 8 when ``LANES`` is 4 or more and 4 when it is
-2. A strip is walked as a sequence of steps. A step fetches at most one
-reference row into the vertical window and emits at most one output row.
-An unscaled strip has ``predH + 7`` steps: seven that only fetch, then
-``predH`` that fetch and emit. A scaled strip has one step for each fetched
-row, plus one for each output row that needs no new row. A step takes
-``BEATS = SW / LANES`` beats, so a row never takes more than two beats.
+2. A strip is walked as a sequence of steps. Every step reads one reference
+row and emits at most one output row. A step that fetches reads the next row
+and shifts it into the vertical window. An output row whose window needs no
+new row, which happens only with a reference smaller than the frame, reads the
+newest row of its window again and writes it over that row. We call this a
+refresh step. The window is then unchanged, and every emitting step has a read
+of its own. An unscaled strip has ``predH + 7`` steps: seven that only fetch,
+then ``predH`` that fetch and emit. A scaled strip has one step for each
+fetched row, plus one refresh step for each output row that needs no new row.
+A step takes ``BEATS = SW / LANES`` beats, so a row never takes more than two
+beats.
 
 Jobs and strips follow each other without bubbles. Job setup (positions, steps,
 filters) for the next job runs while the current job's steps issue.
@@ -117,27 +122,18 @@ SRAM takes the read address of the step that completes a vertical window
 (end of ``T``) to the edge at which the buffer SRAM takes the blended word
 (end of ``T + 13``). That is 13 edges against the limit of 16.
 
-With a scaled reference, an output row can reuse the window of the row
-before it, with no read of its own. Such a row is held to the same limit,
-counted from the read that completed the window. At ``LANES`` = 2 and 4 it
-issues two cycles after that read and is written 15 edges after it. At
-``LANES`` = 8 a luma row that reuses a window needs the other issue parity
-from the row that read it (see Buffer ports). It has no line to look up, so it
-issues in the cycle after the read and is written 14 edges after it. A chroma
-row that reuses a window is written 15 edges after the read, as at 4 lanes.
-These are the figures of the scaled case of ``make pipeline-check`` in run
-016, whose references are at most twice as small as the frame, so at most one
-row reuses a window.
+With a reference smaller than the frame, several output rows can use one
+window. Each of them is a refresh step, whose own read completes its window,
+so it is written 13 edges after that read like any other emitting step. A
+refresh step costs a lookup and a bank read. It needs no more issue slots
+than before at ``LANES`` = 2 and 4, because every step takes a slot pair
+there. At ``LANES`` = 8 a luma refresh step on the wrong parity waits a cycle
+in the lookup stage, like a fetching step.
 
-A reference up to 16 times smaller is legal, and then several rows in a row
-reuse one window. Each further row issues two cycles after the one before
-it, so the limit breaks from the third row on, at every ``LANES`` value. The
-upscaled case of ``make pipeline-check`` (references 4 and 8 times smaller)
-stops at 17 edges at ``LANES`` = 2, 4 and 8. With the stop at the limit
-turned into a message in a copy of the checker, its rows at ``LANES`` = 4
-reach 19 edges at 1:4 and 27 at 1:8, and 451 of its 623 reusing rows are over
-16 (run 016). This is an open miss of the limit, and no fix is designed yet.
-The bench's own compare of the upscaled case with the model passes.
+Earlier, such a row emitted from the window as it stood, with no read. With
+references 4 and 8 times smaller than the frame, up to eight rows used one
+window two cycles apart, and the last was written 27 edges after the read
+that completed it (run 016).
 
 Buffer ports
 ~~~~~~~~~~~~
@@ -146,16 +142,15 @@ Each buffer SRAM has one port. A blend reads its word at the end of ``T + 8``
 and writes it at the end of ``T + 13``, five edges apart, an odd number.
 
 A step is looked up in the two cycles before its issue, one line in each, so
-steps that fetch issue at least two cycles apart. When ``LANES`` is 2 or 4
+steps issue at least two cycles apart. When ``LANES`` is 2 or 4
 every step is attempted on an even cycle. At ``LANES`` = 8 a step that blends
 into luma SRAM ``s`` issues only on cycles of parity ``s``. Consecutive luma
 rows are in different SRAMs, so each luma output row needs the other parity
 from the one before it. The sequencer judges a luma step's parity when the step
 enters the issue stage, two cycles before its attempt. If that attempt would
-fall on the wrong parity, a step that fetches stays in the lookup stage for one
-more cycle and looks up its line A again, so it issues three cycles after the
-step before it. A step without a fetch has no line to look up, so it is
-attempted in the next cycle, one cycle after the step before it. The parity
+fall on the wrong parity, the step (a fetch or a refresh) stays in the lookup
+stage for one more cycle and looks up its line A again, so it issues three
+cycles after the step before it. The parity
 is still checked at the attempt, where a miss moves the next attempt by one
 cycle instead of two, but in the bench runs of run 016 no step missed it
 there. Chroma steps have no parity rule of their own. Only a luma step moves
@@ -170,7 +165,7 @@ Corner dependency
 
 A blend reads its word five edges before the previous blend of that word
 writes it back only if the two steps issue less than six cycles apart. Every
-strip starts with seven steps that only fetch, and steps that fetch issue at
+strip starts with seven steps that only fetch, and steps issue at
 least two cycles apart, so the first blend of any job comes at least 16 cycles after the
 last blend of the job before it, for every ``LANES`` value. The drain between the above and left passes is therefore part
 of the strip walk, and the sequencer carries an assertion that no blend issues
@@ -218,7 +213,11 @@ Sequencer to reference cache
 
 Lookup. The sequencer drives ``lk_valid`` and ``lk_key[25:0]``
 = {reference - 1 (3), plane (2), row (13), line column (8)} from its key
-register in cycle ``c``. Line A of a step is looked up in ``T - 2`` and line B, if the step
+register in cycle ``c``. A fetching step's row is ``Clip3(0, lastY, baseY +
+fetched)``, where ``baseY`` is the top tap row of the strip's first output
+row, ``lastY`` the reference's last row and ``fetched`` the count of rows the
+strip fetched before the step, and a refresh step's row is that of the step before it, ``Clip3(0, lastY,
+baseY + fetched - 1)``. Line A of a step is looked up in ``T - 2`` and line B, if the step
 needs one, in ``T - 1``. Misses are fetched on demand. The lookup that finds
 a line absent starts its fill, and no probe runs ahead of the steps. The cache compares the
 four ways of set {row[3:0], line column[1:0]} in cycle ``c`` and registers the
@@ -347,8 +346,9 @@ In cycle ``T + 3`` (with beat 0 of the taps): ``st_valid``, ``st_fetch``,
 ``st_emit``, ``st_hfilter[2:0]`` and ``st_hphase[SW][3:0]`` for the horizontal
 stage, ``st_vfilter[2:0]`` and ``st_vphase[3:0]`` for the vertical stage. The
 filter index is 0 regular, 1 smooth, 2 sharp, 3 bilinear, 4 regular four-tap,
-5 smooth four-tap, as in ``Subpel_Filters``. A step with ``st_fetch`` low has no
-taps and leaves the window as it is. The interpolator delivers ``ob_valid`` and
+5 smooth four-tap, as in ``Subpel_Filters``. Every step has taps. A step with
+``st_fetch`` high shifts its row into the window. A step with ``st_fetch`` low
+is a refresh step, and its row replaces the newest row of the window. The interpolator delivers ``ob_valid`` and
 ``ob_data[LANES][9:0]`` for beat ``b`` in cycle ``T + 10 + b`` for every step
 with ``st_emit`` high.
 
@@ -1645,7 +1645,7 @@ or read a layout. Each has a run on a damaged input that must fail.
    * - Command
      - Check
    * - ``make pipeline-check``
-     - a checker bound into the design, in short bench runs at ``LANES`` = 2, 4 and 8: every step that completes a vertical window is written exactly 13 edges after its bank read, and no later than 16; a row that reuses a window (scaled references) is held to 16 edges from the read that completed it; every lookup answer in cycle ``c + 1`` agrees with a shadow of the tag table in cycle ``c``
+     - a checker bound into the design, in short bench runs at ``LANES`` = 2, 4 and 8: every step that completes a vertical window (a fetching or refresh step that emits) is written exactly 13 edges after its bank read, and no later than 16; a row that would emit without a read of its own is held to 16 edges from the last read; every lookup answer in cycle ``c + 1`` agrees with a shadow of the tag table in cycle ``c``
    * - ``make scan-shift``
      - the final netlist in mode ``shift``: a pseudo-random sequence through all 16 chains at once, each on its own clock, compared at each ``scan_out`` after the chain's length and inversion
    * - ``make xcheck``

@@ -870,16 +870,16 @@ def case_scaled():
 
 
 def case_upscaled():
-    builder = CaseBuilder("upscaled", "Upscaled references: 1:4 and 1:8 in both directions against a 128x96 frame.",
+    builder = CaseBuilder("upscaled", "Upscaled references: 1:4, 1:8 and 1:16 in both directions against a 128x96 frame.",
                           109, dirty=True)
 
-    # Vertical steps of a quarter and an eighth of a row, so up to four or
-    # eight output rows in a row share one window
-    scaled_frame(builder, [(32, 24)] * 4 + [(16, 12)] * 3, 0x00E0000000)
+    # Vertical steps of a quarter, an eighth and a sixteenth of a row, so up
+    # to four, eight or sixteen output rows in a row share one window
+    scaled_frame(builder, [(32, 24)] * 3 + [(16, 12)] * 2 + [(8, 6)] * 2, 0x00E0000000)
     builder.run()
     steps = {(job.step_x, job.step_y) for job in builder.result.model.jobs}
-    if not {(256, 256), (128, 128)} <= steps:
-        raise SystemExit("upscaled: steps %s lack 1:4 or 1:8" % sorted(steps))
+    if not {(256, 256), (128, 128), (64, 64)} <= steps:
+        raise SystemExit("upscaled: steps %s lack 1:4, 1:8 or 1:16" % sorted(steps))
     builder.write()
     summary(builder)
     return builder

@@ -1,8 +1,9 @@
 // Interpolator: the separable eight-tap filter of the neighbor prediction.
-// The horizontal stage filters LANES columns of a fetched reference row per beat
-// and shifts the rounded intermediates into an 8-row window of SW columns.
-// An emitting step then filters the window columns of each beat vertically,
-// after any shift of the same step, and delivers clipped samples in T + 10 + b.
+// The horizontal stage filters LANES columns of the step's reference row per
+// beat. A fetching step shifts the rounded intermediates into an 8-row window of
+// SW columns, and a refresh step writes them over the newest row only. An
+// emitting step then filters the window columns of each beat vertically, after
+// the write of the same step, and delivers clipped samples in T + 10 + b.
 module obmc_interp #(
   parameter int LANES = 4,
   localparam int SW = (LANES >= 4) ? 8 : 4
@@ -29,6 +30,7 @@ module obmc_interp #(
   localparam int BEATS = SW / LANES;
 
   // Beat tags: beat 0 is in the cycle of st_valid (T + 3), beat 1 in the next
+  logic [BEATS-1:0] row_beat;
   logic [BEATS-1:0] fetch_beat;
   logic emit_beat;
   logic [2:0] hfilter;
@@ -74,12 +76,14 @@ module obmc_interp #(
       second_pipe <= {second_pipe[1:0], step_q};
     end
 
+    assign row_beat = {step_q, st_valid};
     assign fetch_beat = {fetch_q, st_valid & st_fetch};
     assign emit_beat = (st_valid & st_emit) | emit_q;
     assign hfilter = step_q ? hfilter_q : st_hfilter;
     assign hphase = step_q ? hphase_q : st_hphase[LANES-1:0];
     assign vselect = st_valid ? {st_vfilter, st_vphase} : vselect_q;
   end else begin : g_one_beat
+    assign row_beat = st_valid;
     assign fetch_beat = st_valid & st_fetch;
     assign emit_beat = st_valid & st_emit;
     assign hfilter = st_hfilter;
@@ -88,15 +92,18 @@ module obmc_interp #(
   end
 
   // Control pipeline from T + 3 + b
+  logic [1:0][BEATS-1:0] row_pipe;
   logic [1:0][BEATS-1:0] fetch_pipe;
   logic [6:0] emit_pipe;
   logic [1:0][6:0] vselect_pipe;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      row_pipe <= '0;
       fetch_pipe <= '0;
       emit_pipe <= '0;
     end else begin
+      row_pipe <= {row_pipe[0], row_beat};
       fetch_pipe <= {fetch_pipe[0], fetch_beat};
       emit_pipe <= {emit_pipe[5:0], emit_beat};
     end
@@ -108,10 +115,10 @@ module obmc_interp #(
 
   assign ob_valid = emit_pipe[6];
 
-  // The aligner delivers taps exactly for the beats of fetching steps.
+  // The aligner delivers taps exactly for the beats of steps.
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (tap_valid == |fetch_beat);
+      assert (tap_valid == |row_beat);
     end
   end
 
@@ -128,25 +135,43 @@ module obmc_interp #(
     );
   end
 
-  // Vertical window: each beat's columns shift at the end of T + 5 + b.
-  // Entries hold the intermediate plus 8192, so they are unsigned.
+  // Vertical window: each beat's columns take the row at the end of T + 5 + b.
+  // The newest row has a clock gate of its own, so a refresh step writes it
+  // without a shift and the window needs no multiplexer. Entries hold the
+  // intermediate plus 8192, so they are unsigned.
   logic [LANES-1:0][7:0][14:0] window [BEATS];
 
   for (genvar beat = 0; beat < BEATS; beat++) begin : g_window
-    logic gated_clk;
+    logic newest_clk;
+    logic shift_clk;
+    logic [LANES-1:0][14:0] newest;
+    logic [LANES-1:0][6:0][14:0] older;
     logic [LANES-1:0][7:0][14:0] columns;
 
-    obmc_clock_gate u_gate (
+    obmc_clock_gate u_newest_gate (
+      .clk(clk),
+      .enable(row_pipe[1][beat]),
+      .test_enable(test_enable),
+      .gated_clk(newest_clk)
+    );
+
+    obmc_clock_gate u_shift_gate (
       .clk(clk),
       .enable(fetch_pipe[1][beat]),
       .test_enable(test_enable),
-      .gated_clk(gated_clk)
+      .gated_clk(shift_clk)
     );
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_column
-      always_ff @(posedge gated_clk) begin
-        columns[lane] <= {intermediate[lane], columns[lane][7:1]};
+      always_ff @(posedge newest_clk) begin
+        newest[lane] <= intermediate[lane];
       end
+
+      always_ff @(posedge shift_clk) begin
+        older[lane] <= {newest[lane], older[lane][6:1]};
+      end
+
+      assign columns[lane] = {newest[lane], older[lane]};
     end
 
     assign window[beat] = columns;

@@ -4,8 +4,11 @@
 // horizontal side of each strip once: tap positions, phases, the words and
 // lines it reads and the bank pattern. Two strip entries let the next strip
 // be ready while the current one is walked. The step generator walks a strip
-// row by row, and each step passes a lookup stage and an issue stage. The
-// issue stage is the only place that waits: a step that finds a line absent,
+// row by row, and each step passes a lookup stage and an issue stage. Every
+// step reads a reference row. An output row that needs no new row reads the
+// newest row of its window again (a refresh step), so that each emitting step
+// has a read of its own. The issue stage is the only place that waits: a step
+// that finds a line absent,
 // its buffer row not held, or the wrong cycle parity is looked up again. At
 // eight lanes a luma step whose attempt would fall on the wrong parity is moved
 // by a cycle as it enters the issue stage.
@@ -368,6 +371,7 @@ module obmc_seq_walk #(
   logic gen_last;
   logic signed [17:0] gen_ref_sum;
   logic [12:0] gen_ref_row;
+  logic [12:0] gen_read_row;
   logic [5:0] gen_buf_row;
 
   assign gen_valid = entry_valid[gen_tag];
@@ -388,6 +392,10 @@ module obmc_seq_walk #(
       gen_ref_row = gen_ref_sum[12:0];
     end
   end
+
+  // A refresh step reads the row of the step before it, which is never in
+  // another strip because a strip starts with a fetch.
+  assign gen_read_row = gen_fetch ? gen_ref_row : ls_ref_row;
 
   // Lookup and issue stages
   logic ls_valid;
@@ -430,7 +438,7 @@ module obmc_seq_walk #(
 
   assign held_index = (e[is_tag].plane == 2'd0) ? {1'b0, is_buf_row} : {1'b1, e[is_tag].plane[1], is_buf_row[4:0]};
   assign attempt = !lookup_b && is_valid && a_for_issue;
-  assign lines_ok = !is_fetch || (a_hit && (!e[is_tag].two_lines || lk_hit));
+  assign lines_ok = a_hit && (!e[is_tag].two_lines || lk_hit);
   assign held_ok = !is_emit || row_held[held_index];
 
   // At eight lanes a luma blend goes on the parity of its SRAM
@@ -518,7 +526,7 @@ module obmc_seq_walk #(
     ls_fetch <= gen_fetch;
     ls_emit <= gen_emit;
     ls_last <= gen_last;
-    ls_ref_row <= gen_ref_row;
+    ls_ref_row <= gen_read_row;
     ls_out_row <= gen_row[4:0];
     ls_buf_row <= gen_buf_row;
     ls_vphase <= gen_position[9:6];
@@ -548,7 +556,6 @@ module obmc_seq_walk #(
   logic replay_next;
   logic is_valid_next;
   logic is_tag_next;
-  logic is_fetch_next;
   logic [12:0] is_ref_row_next;
   logic ls_valid_next;
   logic key_valid_next;
@@ -559,22 +566,20 @@ module obmc_seq_walk #(
   assign ls_valid_next = gen_take || (ls_valid && !advance);
   assign is_valid_next = advance ? ls_valid : (is_valid && !issue);
   assign is_tag_next = advance ? ls_tag : is_tag;
-  assign is_fetch_next = advance ? ls_fetch : is_fetch;
   assign is_ref_row_next = advance ? ls_ref_row : is_ref_row;
 
   // At eight lanes a luma row is judged on its parity as it enters the issue
   // stage, two cycles ahead of its attempt, because a miss found at the attempt
-  // costs the slot pair already spent and a replay. A row without a fetch has
-  // nothing to look up and issues in the next cycle. A fetching row stays in
-  // the lookup stage for a cycle and looks up line A again, so it attempts
-  // three cycles after the last issue.
+  // costs the slot pair already spent and a replay. The row stays in the lookup
+  // stage for a cycle and looks up line A again, so it attempts three cycles
+  // after the last issue.
   if (LANES == 8) begin : g_slots
     logic entering;
     logic realign;
 
     assign entering = !lookup_b && (!is_valid || issue);
     assign realign = entering && ls_valid && ls_emit && e[ls_tag].plane == 2'd0 && ls_buf_row[0] != cycle_odd;
-    assign advance = entering && !(realign && ls_fetch);
+    assign advance = entering && !realign;
     assign lookup_b_next = !lookup_b && !(fail && !parity_ok) && !realign;
   end else begin : g_slots
     // A parity miss shifts the slot pair by one cycle instead of two
@@ -584,22 +589,22 @@ module obmc_seq_walk #(
 
   always_comb begin
     if (lookup_b_next) begin
-      key_valid_next = is_valid_next && is_fetch_next && e[is_tag_next].two_lines;
+      key_valid_next = is_valid_next && e[is_tag_next].two_lines;
       key_tag_next = is_tag_next;
       key_line_b_next = 1'b1;
       key_row_next = is_ref_row_next;
     end else if (replay_next) begin
-      key_valid_next = is_valid_next && is_fetch_next;
+      key_valid_next = is_valid_next;
       key_tag_next = is_tag_next;
       key_line_b_next = 1'b0;
       key_row_next = is_ref_row_next;
     end else if (gen_take) begin
-      key_valid_next = gen_fetch;
+      key_valid_next = 1'b1;
       key_tag_next = gen_tag;
       key_line_b_next = 1'b0;
-      key_row_next = gen_ref_row;
+      key_row_next = gen_read_row;
     end else begin
-      key_valid_next = ls_valid_next && ls_fetch;
+      key_valid_next = ls_valid_next;
       key_tag_next = ls_tag;
       key_line_b_next = 1'b0;
       key_row_next = ls_ref_row;
@@ -663,7 +668,7 @@ module obmc_seq_walk #(
   // Bank reads in the issue cycle
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      rd_en[b] = issue && is_fetch && e[is_tag].enable[b];
+      rd_en[b] = issue && e[is_tag].enable[b];
       if (e[is_tag].bank_b[b]) begin
         rd_addr[b] = {is_ref_row[3:0], e[is_tag].line_b[1:0], lk_way};
       end else begin
@@ -744,7 +749,7 @@ module obmc_seq_walk #(
     end
   end
 
-  assign al_valid = d_valid[2] && d_fetch[2];
+  assign al_valid = d_valid[2];
   assign al_word = d_al_word[2];
   for (genvar k = 0; k < SW; k++) begin : g_columns
     assign al_pos[k] = d_al_pos[2][k];
