@@ -393,10 +393,6 @@ module obmc_seq_walk #(
     end
   end
 
-  // A refresh step reads the row of the step before it, which is never in
-  // another strip because a strip starts with a fetch.
-  assign gen_read_row = gen_fetch ? gen_ref_row : ls_ref_row;
-
   // Lookup and issue stages
   logic ls_valid;
   logic ls_tag;
@@ -407,6 +403,10 @@ module obmc_seq_walk #(
   logic [4:0] ls_out_row;
   logic [5:0] ls_buf_row;
   logic [3:0] ls_vphase;
+
+  // A refresh step reads the row of the step before it, which is never in
+  // another strip because a strip starts with a fetch.
+  assign gen_read_row = gen_fetch ? gen_ref_row : ls_ref_row;
 
   logic is_valid;
   logic is_tag;
