@@ -6,7 +6,9 @@ requirements and the plan, and who worked concrete cases through it. Each row
 below is a fault that was shown with a failing case, and the plan was changed
 for each one. A second reading of the plan later added the rows from R12 on,
 and the second clock plan was reviewed the same way, from the requirements
-and that plan only, before its first full run (R16 to R19).
+and that plan only, before its first full run (R16 to R19). Refresh steps,
+which give every emitting step a read of its own, were reviewed the same way
+before their first layout (R20 to R23).
 No requirement was eased.
 
 .. list-table::
@@ -197,3 +199,38 @@ No requirement was eased.
      - No change: chains never mix clocks (chains 0 to 14 on ``clk``, chain 15
        on ``hclk``), so no scan link crosses between the trees.
      - ``make scan-shift``, which shifts every chain on its own clock
+   * - R20
+     - Refresh steps. The re-read row is bit-identical to the newest window
+       row, so a window that ignores the refresh write (its gate left on
+       ``st_fetch``) gives the same output beats, and every bench compare
+       passes while the last row at 1:8 is in fact 27 edges from its read.
+     - high
+     - The datapath unit test draws a refresh row whose samples and phase
+       differ from the newest row, so only a window that takes the row passes.
+       The pipeline checker counts each emitting step from its own bank read.
+     - ``unit-datapath`` at ``LANES`` = 2, 4 and 8, ``make pipeline-check``
+   * - R21
+     - Refresh steps. At ``LANES`` = 8 the Buffer ports section still let a
+       step without a fetch issue in the cycle after the one before it, with
+       no lookup of its own; its line B banks would then read with the way of
+       line A.
+     - medium
+     - Every step looks up its lines and issues at least two cycles after the
+       one before; a luma step on the wrong parity, fetch or refresh, stays a
+       cycle in the lookup stage.
+     - ``unit-sequencer`` at ``LANES`` = 8 (lookups checked before every read)
+   * - R22
+     - Refresh steps. The row of a refresh step was not stated. The fetch row
+       formula gives the next row (108 for 107 at 1:4 with the strip's first
+       row at 100), and at the frame's top and bottom edges both give the same
+       clamped row, so the output compare alone cannot see an off-by-one there.
+     - low
+     - The specification gives both rows, ``Clip3(0, lastY, baseY + fetched)``
+       and ``Clip3(0, lastY, baseY + fetched - 1)``.
+     - ``unit-sequencer`` (lookup keys and bank addresses of every refresh step)
+   * - R23
+     - Refresh steps. 1:16 is legal, but the upscaled case went down to 1:8,
+       so the longest run of refreshes (15 in a row) was never exercised.
+     - low
+     - The upscaled case gains two 8x6 references against its 128x96 frame.
+     - ``make pipeline-check`` (upscaled case at ``LANES`` = 2, 4 and 8)

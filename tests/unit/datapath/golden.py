@@ -78,6 +78,8 @@ def main():
     expect = [0] * cycles       # {hw_valid, plane, row, word, hw_data}
 
     window = [[0] * sw for _ in range(8)]
+    refreshes = 0
+    refresh_emits = 0
     # Extreme samples now and then reach the clip and the widest sums.
     for step in range(steps):
         t = reset_cycles + step * spacing
@@ -96,18 +98,30 @@ def main():
         word = (((word << 3) | vfilter) << 4) | vphase
         selects[t + 3] = word
 
-        if fetch:
+        # A refresh step (no fetch) brings its own row, which replaces the
+        # newest row of the window. Its samples are drawn afresh, so a design
+        # that keeps the old row fails the compare.
+        while True:
             row = []
+            row_taps = [0] * beats
             for column in range(sw):
                 samples = [rng.choice([0, 1023]) if extreme else rng.randrange(1024) for _ in range(8)]
                 total = sum(c * s for c, s in zip(FILTERS[hfilter][hphase[column]], samples))
                 row.append(round2(total, 3))
                 beat, lane = divmod(column, lanes)
                 for tap in range(8):
-                    taps[t + 3 + beat] |= samples[tap] << (10 * (8 * lane + tap))
-            for beat in range(beats):
-                control[t + 3 + beat] |= 1
+                    row_taps[beat] |= samples[tap] << (10 * (8 * lane + tap))
+            if fetch or row != window[-1]:
+                break
+        for beat in range(beats):
+            taps[t + 3 + beat] = row_taps[beat]
+            control[t + 3 + beat] |= 1
+        if fetch:
             window = window[1:] + [row]
+        else:
+            window[-1] = row
+            refreshes += 1
+            refresh_emits += emit
 
         if emit:
             out = []
@@ -145,6 +159,9 @@ def main():
                 handle.write(f"{value:x}\n")
     with open(f"{folder}/cycles.txt", "w") as handle:
         handle.write(f"{cycles}\n")
+    print(f"golden: LANES={lanes}, {steps} steps, {refreshes} refresh steps, {refresh_emits} of them emit")
+    if refresh_emits == 0:
+        sys.exit("FAIL: no refresh steps drawn")
 
 
 if __name__ == "__main__":

@@ -181,6 +181,10 @@ module tb_sequencer;
         ref_height[2] = 2 * frame_height;
         ref_width[3] = frame_width - 5;
         ref_height[3] = frame_height - 3;
+        ref_width[4] = frame_width / 2;
+        ref_height[4] = frame_height / 4;
+        ref_width[5] = frame_width / 8;
+        ref_height[5] = frame_height / 16;
         add_frame(frame_width, frame_height);
         add_block(3, 4, 4, 0, 4'h1, 4'h1, 2, 2, 1, 0, 0, 0, 0, 1);
         add_block(6, 8, 8, 0, 4'h3, 4'h3, 2, 2, 2, 9, -13, 2, 1, 1);
@@ -193,6 +197,9 @@ module tb_sequencer;
         add_block(20, 8, 8, 0, 4'h3, 4'hf, 2, 4, 2, 1, 2, 3, 2, 1);
         add_block(13, 32, 16, 0, 4'h1, 4'hf, 16, 4, 3, -1, -1, 0, 1, 1);
         add_block(7, 20, 40, 32, 4'h1, 4'h3, 4, 4, 1, 3, 3, 2, 2, 1);
+        // References 1:4 and 1:16 high give runs of refresh steps
+        add_block(9, 24, 24, 0, 4'h3, 4'h3, 4, 4, 5, 7, -9, 1, 2, 1);
+        add_block(12, 40, 8, 0, 4'h1, 4'h1, 16, 16, 6, -20, 12, 0, 3, 1);
         add_block(0, 20, 44, 32, 4'h0, 4'h0, 2, 2, 1, 0, 0, 0, 0, 0);
       end
     endcase
@@ -294,6 +301,7 @@ module tb_sequencer;
   // Nothing is allocated while an invalidation is requested.
 
   int line_ready [int];
+  int lookup_key [int];
   int lookups = 0;
   int misses = 0;
 
@@ -310,6 +318,7 @@ module tb_sequencer;
     end
     if (!reset && lk_valid) begin
       lookups++;
+      lookup_key[cycle] = int'(lk_key);
       if (line_ready.exists(int'(lk_key))) begin
         if (line_ready[int'(lk_key)] <= cycle) begin
           lk_hit <= 1'b1;
@@ -460,6 +469,7 @@ module tb_sequencer;
   step_t expected_al [$];
   step_t expected_rd [$];
   step_t expected_bl [$];
+  int expected_refresh = 0;
 
   function automatic int round2signed(longint x, int n);
     if (x >= 0) return int'((x + (longint'(1) << (n - 1))) >>> n);
@@ -551,7 +561,8 @@ module tb_sequencer;
         step_t s;
         s.fetch = fetched < needed;
         s.emit = (fetched + (s.fetch ? 1 : 0)) == needed;
-        s.ref_row = clip3(0, last_y, (start_y >>> 10) - 3 + fetched);
+        // A refresh step reads the row of the last fetch again
+        s.ref_row = clip3(0, last_y, (start_y >>> 10) - 3 + fetched - (s.fetch ? 0 : 1));
         s.plane = plane;
         s.reference = reference;
         s.first_word = first_word;
@@ -574,10 +585,12 @@ module tb_sequencer;
         s.bl_len_log2 = log2_of(len);
         s.bl_dist = left_pass ? c0 : r;
         expected.push_back(s);
+        expected_al.push_back(s);
+        expected_rd.push_back(s);
         if (s.fetch) begin
-          expected_al.push_back(s);
-          expected_rd.push_back(s);
           fetched++;
+        end else begin
+          expected_refresh++;
         end
         if (s.emit) begin
           expected_bl.push_back(s);
@@ -622,7 +635,8 @@ module tb_sequencer;
         end
       end
     end
-    $display("expected: %0d units, %0d steps, %0d blends", expected_units, expected.size(), expected_bl.size());
+    $display("expected: %0d units, %0d steps, %0d refresh steps, %0d blends", expected_units, expected.size(),
+             expected_refresh, expected_bl.size());
   endtask
 
   // ---------------------------------------------------------------------------
@@ -630,7 +644,13 @@ module tb_sequencer;
 
   int issued = 0;
   int issue_cycle [$];
+  int rd_cycle [$];
   int al_cycle [$];
+  int rd_seen = 0;
+  int refresh_reads = 0;
+  int refresh_steps = 0;
+  int refresh_run = 0;
+  int refresh_longest = 0;
   int bl_seen = 0;
   int st_seen = 0;
   int first_issue = -1;
@@ -650,6 +670,25 @@ module tb_sequencer;
           errors++;
         end else begin
           s = expected_rd.pop_front();
+          rd_cycle.push_back(cycle);
+          if (!s.fetch) begin
+            refresh_reads++;
+          end
+          // Line A is looked up two cycles before the read, line B in the cycle before
+          begin
+            automatic int key_a = int'({3'(s.reference), 2'(s.plane), 13'(s.ref_row), 8'(s.line_a)});
+            automatic int key_b = int'({3'(s.reference), 2'(s.plane), 13'(s.ref_row), 8'(s.line_b)});
+            if (!lookup_key.exists(cycle - 2) || lookup_key[cycle - 2] != key_a) begin
+              $display("ERROR: cycle %0d read %0d (fetch %0d) without a lookup of line A %h in cycle %0d",
+                       cycle, rd_seen, s.fetch, key_a, cycle - 2);
+              errors++;
+            end
+            if (s.line_b != s.line_a && (!lookup_key.exists(cycle - 1) || lookup_key[cycle - 1] != key_b)) begin
+              $display("ERROR: cycle %0d read %0d (fetch %0d) without a lookup of line B %h in cycle %0d",
+                       cycle, rd_seen, s.fetch, key_b, cycle - 1);
+              errors++;
+            end
+          end
           for (int b = 0; b < 4; b++) begin
             automatic int d = (b - s.first_word) & 3;
             automatic int word = s.first_word + d;
@@ -670,12 +709,20 @@ module tb_sequencer;
               end
             end
           end
+          rd_seen++;
         end
       end
       // Aligner control
-      if (al_valid) begin
+      if (al_valid && expected_al.size() == 0) begin
+        $display("ERROR: cycle %0d unexpected aligner control", cycle);
+        errors++;
+      end else if (al_valid) begin
         automatic step_t s = expected_al.pop_front();
         al_cycle.push_back(cycle);
+        if (rd_cycle.size() == 0 || rd_cycle.pop_front() != cycle - 2) begin
+          $display("ERROR: cycle %0d aligner control not two cycles after its bank read", cycle);
+          errors++;
+        end
         if (int'(al_word) != (s.first_word & 3)) begin report("al_word", int'(al_word), s.first_word & 3); errors++; end
         if (int'(al_last) != s.al_last) begin report("al_last", int'(al_last), s.al_last); errors++; end
         for (int k = 0; k < s.bl_count; k++) begin
@@ -683,21 +730,29 @@ module tb_sequencer;
         end
       end
       // Interpolator step
-      if (st_valid) begin
+      if (st_valid && expected.size() == 0) begin
+        $display("ERROR: cycle %0d unexpected step", cycle);
+        errors++;
+      end else if (st_valid) begin
         automatic step_t s = expected.pop_front();
         if (first_issue < 0) first_issue = cycle - 3;
         issue_cycle.push_back(cycle - 3);
         if (st_fetch != s.fetch) begin report("st_fetch", int'(st_fetch), int'(s.fetch)); errors++; end
         if (st_emit != s.emit) begin report("st_emit", int'(st_emit), int'(s.emit)); errors++; end
+        if (al_cycle.size() == 0 || al_cycle.pop_front() != cycle - 1) begin
+          $display("ERROR: cycle %0d step %0d (fetch %0d) without aligner control in the cycle before", cycle, st_seen, s.fetch);
+          errors++;
+        end
+        if (int'(st_hfilter) != s.hfilter) begin report("st_hfilter", int'(st_hfilter), s.hfilter); errors++; end
+        for (int k = 0; k < s.bl_count; k++) begin
+          if (int'(st_hphase[k]) != s.hphase[k]) begin report($sformatf("st_hphase[%0d]", k), int'(st_hphase[k]), s.hphase[k]); errors++; end
+        end
         if (s.fetch) begin
-          if (al_cycle.size() == 0 || al_cycle.pop_front() != cycle - 1) begin
-            $display("ERROR: cycle %0d aligner control not in the cycle before the step", cycle);
-            errors++;
-          end
-          if (int'(st_hfilter) != s.hfilter) begin report("st_hfilter", int'(st_hfilter), s.hfilter); errors++; end
-          for (int k = 0; k < s.bl_count; k++) begin
-            if (int'(st_hphase[k]) != s.hphase[k]) begin report($sformatf("st_hphase[%0d]", k), int'(st_hphase[k]), s.hphase[k]); errors++; end
-          end
+          refresh_run = 0;
+        end else begin
+          refresh_steps++;
+          refresh_run++;
+          if (refresh_run > refresh_longest) refresh_longest = refresh_run;
         end
         if (s.emit) begin
           if (int'(st_vfilter) != s.vfilter) begin report("st_vfilter", int'(st_vfilter), s.vfilter); errors++; end
@@ -777,6 +832,14 @@ module tb_sequencer;
       errors++;
     end
     $display("steps %0d, blends %0d, lookups %0d, misses %0d, cycles %0d", st_seen, bl_seen, lookups, misses, cycle);
+    $display("refresh steps %0d of %0d expected, %0d refresh reads, longest run %0d", refresh_steps, expected_refresh,
+             refresh_reads, refresh_longest);
+    // The mixed scenario has references 1:2, 1:4 and 1:16 high
+    if (SCENARIO != 0 && (refresh_steps == 0 || refresh_reads == 0 || refresh_longest < 3)) begin
+      $display("ERROR: the scaled references gave %0d refresh steps, %0d refresh reads, longest run %0d",
+               refresh_steps, refresh_reads, refresh_longest);
+      errors++;
+    end
     if (SCENARIO == 0 && unit_done_cycle.size() >= 4) begin
       gaps = unit_done_cycle.size() - 2;
       cycles_per_unit = (unit_done_cycle[unit_done_cycle.size() - 1] - unit_done_cycle[1]) / gaps;
