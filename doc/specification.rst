@@ -1645,7 +1645,7 @@ or read a layout. Each has a run on a damaged input that must fail.
    * - Command
      - Check
    * - ``make pipeline-check``
-     - a checker bound into the design, in short bench runs at ``LANES`` = 2, 4 and 8: every step that completes a vertical window (a fetching or refresh step that emits) is written exactly 13 edges after its bank read, and no later than 16; a row that would emit without a read of its own is held to 16 edges from the last read; every lookup answer in cycle ``c + 1`` agrees with a shadow of the tag table in cycle ``c``
+     - a checker bound into the design, in short bench runs at ``LANES`` = 2, 4 and 8: every step that completes a vertical window (a fetching or refresh step that emits) is written exactly 13 edges after its bank read, and no later than 16; every issued step reads each bank of its pattern at its issue edge, judged at the bank SRAM wrappers, and an emitting step without a read of its own fails; every lookup answer in cycle ``c + 1`` agrees with a shadow of the tag table in cycle ``c``
    * - ``make scan-shift``
      - the final netlist in mode ``shift``: a pseudo-random sequence through all 16 chains at once, each on its own clock, compared at each ``scan_out`` after the chain's length and inversion
    * - ``make xcheck``

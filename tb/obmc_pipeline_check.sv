@@ -56,17 +56,15 @@ module obmc_pipeline_check (
   // ---------------------------------------------------------------------------
   // Window latency
 
-  // A step completes a vertical window when it both fetches and emits. The
-  // walk raises emit on the step whose fetched row is the last one its output
-  // row needs, so that row is read in the issue cycle of the emitting step. A
-  // scaled step can also emit from the window as it stands, with no fetch of
-  // its own (a window advance of 0 rows). Its blend write is held to the same
-  // 13 edges from its issue, and its distance from the read that completed the
-  // window is measured apart.
+  // Every issued step reads one reference row, so each bank of its entry's
+  // pattern must take a read at its issue edge. That read completes the window
+  // of an emitting step, whether it shifts a new row in or refreshes the newest
+  // one, and the blend write follows exactly 13 edges later. The read is judged
+  // at the bank SRAM wrappers, because the walk's fetch flag is low on a refresh
+  // step although it reads. The flag only sorts the steps for the figures.
   typedef struct packed {
     longint issued;
-    longint read;
-    logic own_read;
+    logic refresh;
     logic [1:0] plane;
     logic [5:0] row;
     logic [1:0] sram;
@@ -74,13 +72,11 @@ module obmc_pipeline_check (
   } blend_t;
 
   blend_t blends [$];
-  longint last_read = 0;
+  longint steps = 0;
   longint windows = 0;
-  longint reused = 0;
+  longint refreshes = 0;
   longint flushed = 0;
   longint worst = 0;
-  longint worst_reused = 0;
-  blend_t worst_reused_step;
 
   // Buffer placement of a blended word
   function automatic logic [1:0] word_sram(input logic [1:0] plane, input logic [5:0] row);
@@ -95,6 +91,9 @@ module obmc_pipeline_check (
   endfunction
 
   always @(posedge clk) begin
+    logic [3:0] bank_read;
+    logic [3:0] pattern;
+
     if (reset) begin
       flushed += blends.size();
       blends.delete();
@@ -103,30 +102,18 @@ module obmc_pipeline_check (
       for (int s = 0; s < 3; s++) begin
         if (buffer_enable[s] && buffer_write[s] && buffer_blend[s]) begin
           if (blends.size() == 0) begin
-            fail($sformatf("window latency: blend write to buffer SRAM %0d word %0d with no window read before it",
+            fail($sformatf("window latency: blend write to buffer SRAM %0d word %0d with no emitting step before it",
                            s, buffer_address[s]));
           end else if (blends[0].sram != 2'(s) || blends[0].address != buffer_address[s]) begin
             fail($sformatf("window latency: blend write to buffer SRAM %0d word %0d, but the oldest step issued at edge %0d blends SRAM %0d word %0d",
                            s, buffer_address[s], blends[0].issued, blends[0].sram, blends[0].address));
           end else if (edge_count - blends[0].issued != WRITE_EDGES) begin
-            fail($sformatf("window latency: step issued at edge %0d written at edge %0d, %0d edges where the pipeline gives %0d",
+            fail($sformatf("window latency: step issued at edge %0d written at edge %0d, %0d edges after its read where the pipeline gives %0d",
                            blends[0].issued, edge_count, edge_count - blends[0].issued, WRITE_EDGES));
           end else begin
-            if (blends[0].own_read) begin
-              windows++;
-              if (edge_count - blends[0].read > worst) worst = edge_count - blends[0].read;
-            end else begin
-              reused++;
-              // A row that reuses a window is held to the same bound, counted from the read that completed it.
-              if (edge_count - blends[0].read > LIMIT_EDGES) begin
-                fail($sformatf("window latency: plane %0d row %0d reuses the window read at edge %0d and is written at edge %0d, %0d edges against the limit of %0d",
-                               blends[0].plane, blends[0].row, blends[0].read, edge_count, edge_count - blends[0].read, LIMIT_EDGES));
-              end
-              if (edge_count - blends[0].read > worst_reused) begin
-                worst_reused = edge_count - blends[0].read;
-                worst_reused_step = blends[0];
-              end
-            end
+            windows++;
+            if (blends[0].refresh) refreshes++;
+            if (edge_count - blends[0].issued > worst) worst = edge_count - blends[0].issued;
             void'(blends.pop_front());
           end
         end
@@ -137,32 +124,34 @@ module obmc_pipeline_check (
                        blends[0].issued, blends[0].sram, blends[0].address, LIMIT_EDGES));
       end
 
-      // Steps issued at this edge
-      if (issue && step_fetch) begin
-        for (int b = 0; b < 4; b++) begin
-          if (entry_banks[step_entry][b] && !(bank_enable[b] && !bank_write[b])) begin
-            fail($sformatf("window latency: step issued at edge %0d reads bank %0d, but the bank SRAM takes no read", edge_count, b));
+      // Steps issued at this edge, and their bank reads
+      if (issue) begin
+        bank_read = bank_enable & ~bank_write;
+        pattern = entry_banks[step_entry];
+        steps++;
+        if (bank_read == 4'd0) begin
+          if (step_emit) begin
+            fail($sformatf("window latency: emitting step issued at edge %0d (plane %0d row %0d) has no bank read of its own",
+                           edge_count, entry_plane[step_entry], step_row));
+          end else begin
+            fail($sformatf("window latency: step issued at edge %0d (plane %0d) has no bank read",
+                           edge_count, entry_plane[step_entry]));
           end
-        end
-        if (bank_enable == 4'd0) begin
-          fail($sformatf("window latency: fetching step issued at edge %0d, but no bank SRAM takes a read", edge_count));
+        end else if ((pattern & ~bank_read) != 4'd0) begin
+          fail($sformatf("window latency: step issued at edge %0d reads banks %04b, but only banks %04b take a read",
+                         edge_count, pattern, bank_read));
         end
       end
 
       if (issue && step_emit) begin
         blends.push_back('{
           issued: edge_count,
-          read: step_fetch ? edge_count : last_read,
-          own_read: step_fetch,
+          refresh: !step_fetch,
           plane: entry_plane[step_entry],
           row: step_row,
           sram: word_sram(entry_plane[step_entry], step_row),
           address: word_address(entry_plane[step_entry], step_row, entry_word[step_entry])
         });
-      end
-
-      if (issue && step_fetch) begin
-        last_read = edge_count;
       end
     end
   end
@@ -284,12 +273,8 @@ module obmc_pipeline_check (
     end
     $display("FIGURE window_latency_edges %0d", worst);
     $display("FIGURE windows_checked %0d", windows);
-    $display("FIGURE reused_window_latency_edges %0d", worst_reused);
-    $display("FIGURE reused_windows_checked %0d", reused);
-    if (reused > 0) begin
-      $display("- pipeline check: longest reused window, plane %0d row %0d issued %0d edges after the read that completed it",
-               worst_reused_step.plane, worst_reused_step.row, worst_reused_step.issued - worst_reused_step.read);
-    end
+    $display("FIGURE refresh_windows_checked %0d", refreshes);
+    $display("FIGURE step_reads_checked %0d", steps);
     $display("FIGURE lookups_checked %0d", lookups);
     $display("FIGURE lookup_hits_checked %0d", lookup_hits);
     if (!failed) begin

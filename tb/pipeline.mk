@@ -10,7 +10,7 @@ PIPE_FAULTS := tests/cases/pipeline_faults.py
 PIPE_TIMEOUT := 300
 
 # Short runs at each LANES value. The scaled case has windows that advance by 0 to 2 rows, and the
-# upscaled case windows that up to eight rows in a row reuse.
+# upscaled case up to fifteen refresh steps in a row.
 PIPE_RUNS := test=smoke,seed=7 test=scaled,seed=5 test=upscaled,seed=13
 
 # A run passes on the bench's verdict, and only if the checker printed its figures.
@@ -62,9 +62,9 @@ $(PIPE_DIR)/fault_%/obj/bench: $(PIPE_DIR)/fault_%/rtl/obmc.sv $(BENCH_MODELS) $
 	$(BENCH_VERILATOR) -Mdir $(PIPE_DIR)/fault_$*/obj $(BENCH_MODELS) $(patsubst rtl/%,$(PIPE_DIR)/fault_$*/rtl/%,$(BENCH_RTL)) \
 	  $(BENCH_FILES) $(PIPE_CHECK) > $(PIPE_DIR)/fault_$*/build.log 2>&1 || (tail -n 20 $(PIPE_DIR)/fault_$*/build.log; exit 1)
 
-# $(1) fault, $(2) the start of the message that its check must give first
-PIPE_BAD = log=$(PIPE_DIR)/fault_$(1)/smoke.log; \
-	timeout $(PIPE_TIMEOUT) $(PIPE_DIR)/fault_$(1)/obj/bench +test=smoke +seed=7 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+# $(1) fault, $(2) the start of the message that its check must give first, $(3) test and $(4) seed
+PIPE_BAD = log=$(PIPE_DIR)/fault_$(1)/$(3).log; \
+	timeout $(PIPE_TIMEOUT) $(PIPE_DIR)/fault_$(1)/obj/bench +test=$(3) +seed=$(4) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	first=$$(grep -m 1 'BENCH FAIL' $$log); \
 	case "$$first" in \
 	  "BENCH FAIL: $(2)"*) echo "fault $(1) caught: $$first";; \
@@ -72,7 +72,10 @@ PIPE_BAD = log=$(PIPE_DIR)/fault_$(1)/smoke.log; \
 	  *) echo "fault $(1) failed, but not on its own check: $$first"; exit 1;; \
 	esac
 
-pipeline-check-bad: $(PIPE_DIR)/fault_blend_stage/obj/bench $(PIPE_DIR)/fault_lookup_late/obj/bench
-	@$(call PIPE_BAD,blend_stage,window latency:)
-	@$(call PIPE_BAD,lookup_late,lookup:)
-	@echo "both faults fail on their own check, as they must"
+# Refresh steps come only with a scaled reference, so that fault runs the scaled case.
+pipeline-check-bad: $(PIPE_DIR)/fault_blend_stage/obj/bench $(PIPE_DIR)/fault_lookup_late/obj/bench \
+	  $(PIPE_DIR)/fault_refresh_read/obj/bench
+	@$(call PIPE_BAD,blend_stage,window latency:,smoke,7)
+	@$(call PIPE_BAD,lookup_late,lookup:,smoke,7)
+	@$(call PIPE_BAD,refresh_read,window latency: emitting step,scaled,5)
+	@echo "all three faults fail on their own check, as they must"

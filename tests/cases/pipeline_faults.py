@@ -31,6 +31,10 @@ FAULTS = {
         ("obmc_refcache.sv", "    lk_way <= lookup_hit ? hit_way : victim;\n",
          "    late_way <= lookup_hit ? hit_way : victim;\n    lk_way <= late_way;\n"),
     ],
+    # Bank reads only for steps that shift a new row in, so a refresh step emits without a read
+    "refresh_read": [
+        ("obmc_seq_walk.sv", "rd_en[b] = issue && e[is_tag].enable[b];", "rd_en[b] = issue && is_fetch && e[is_tag].enable[b];"),
+    ],
 }
 
 
