@@ -44,6 +44,13 @@ set box [[lindex [$rst_port getBPins] 0] getBBox]
 $rst_buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + 1500}]
 $rst_buffer setPlacementStatus PLACED
 
+# The synchronizer's first stage goes beside the buffer. Placement is free to move it along the
+# strip, and 42 um of wire from the pin left the bound -31.9 ps at global route (run 017).
+set first_stage [$block findInst {u_reset_sync.first_stage$_DFF_P_}]
+if {$first_stage eq "NULL"} { error "reset synchronizer's first stage not found" }
+$first_stage setLocation [expr {([$box xMin] + [$box xMax]) / 2 + 2000}] [expr {[$box yMax] + 1500}]
+$first_stage setPlacementStatus PLACED
+
 set inserted 0
 for {set round 1} {$round <= 3} {incr round} {
     set pins {}
