@@ -6,8 +6,8 @@ Integration of the OBMC blender
 copies use the same views. The ports and their behaviour are specified in the
 Interface of the OBMC blender, and the inside of the block in the OBMC blender
 specification. Timing, drop and power figures and the views are from run
-016, round 016b, the release run of both levels (``make signoff``, with
-``make views`` and ``make views-check`` on the recovered database).
+017, the ``make signoff`` of both levels from a clean checkout (with ``make
+views`` and ``make views-check`` on the recovered database).
 
 Views
 -----
@@ -158,11 +158,11 @@ specification, Power grid). The M8 straps are joined to M9 inside the block,
 and the abstract gives them as pins so that the top can join them too and keeps
 its own wires off them. The block's share of the static drop budget is 2% of
 0.7 V, 14 mV on each rail, measured from the M9 straps inward, and the release
-run (run 016) measured 0.93% (6.51 mV) on VDD and 0.91% on VSS for the
+run 017 measured 0.88% (6.17 mV) on VDD and 0.94% (6.55 mV) on VSS for the
 recovered block. The drop of the top's own grid up to the M9 straps comes on
 top of the block's share. The same run put the recovered block's power on the
-workload at TT at 74.29 mW (11.84 mW of it clock and 1.27 mW leakage), so two
-copies draw about 149 mW.
+workload at TT at 74.98 mW (12.21 mW of it clock and 1.28 mW leakage), so two
+copies draw about 150 mW.
 
 Clocks and resets
 -----------------
@@ -303,11 +303,11 @@ ways:
   views are written without a driving cell.
 * A clock-to-output table takes the load on the output driver alone and leaves
   out the output net's own wire. Against the block's own timing it read up to
-  2.3 ps early at SS and 1.4 ps early at FF (run 016, ``scan_out[0]``).
+  1.6 ps early at SS and 1.1 ps early at FF (run 017, ``axi_rready``).
 * The FF view gives the fast corner's clock to output, so hold at the top is
   checked with it.
 
-The SRAMs have only a typical view. In run 016 no port arc's worst path passes
+The SRAMs have only a typical view. In run 017 no port arc's worst path passes
 an SRAM (``make views-check`` counts them), so the SS and FF views do not rest
 on it. The power and drop figures above and the block's internal timing of
 SRAM paths do, and are estimates.
@@ -315,13 +315,12 @@ SRAM paths do, and are estimates.
 Status
 ------
 
-Release 1.0 is signed off at both levels, the closed block ``obmc`` and the
-recovered ``obmc_eco`` that these views come from (Release notes, OBMC
-blender 1.0). Setup and hold are met in both modes at SS, TT and FF, and the
-electrical checks, clocks, routing, DRC, LVS and IR drop pass. Two of the
-project's own checks remain open, and neither changes a view. Rows that reuse
-a vertical window of a reference 4 or 8 times smaller than the frame are
-written up to 27 cycles after the read that completed it, against the
-specification's 16, which delays those output rows but not their values. And
-three SRAM clocks lead their drivers by less than the planned 20 to 60 ps,
-with timing met.
+Both levels pass sign-off in run 017, the closed block ``obmc`` and the
+recovered ``obmc_eco`` that these views come from, and every check of the
+project's own passes with them, so the block is signed off. Setup and hold are
+met in both modes at SS, TT and FF, and the electrical checks, clocks,
+routing, DRC, LVS and IR drop pass. Release 1.0 (Release notes, OBMC blender
+1.0) came before two changes that leave the ports as they were: every
+output row now has its own window read, so rows of upscaled references meet
+the 16-cycle limit, and the SRAM clocks lead their drivers by 27 to 42 ps at
+SS. The views of this checkout replace those of 1.0.

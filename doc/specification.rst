@@ -668,7 +668,14 @@ counted over register clock pins. The rest of the tree stage:
   a buffer of its own beside its pin, fed from the tree net whose arrival puts
   the SRAM clock about 40 ps ahead of the mean arrival of the flops that drive
   its inputs at SS (23 to 54 ps in the trials). At FF the lead shrinks to
-  about 0.55 of that, so about two hold buffers an SRAM input remain.
+  about 0.55 of that, so about two hold buffers an SRAM input remain. The
+  tree stage picks the tap on placement parasitics, and global route then
+  changed three leads to 2.2, -7.4 and -17.3 ps (run 016). So the global
+  route stage first routes the block once, measures every lead, moves each
+  SRAM more than 15 ps off the plan to the tap nearest 40 ps, and writes the
+  database. Global route and repair then run in a session of their own,
+  because repair stopped on EST-0104 after the moves in the same session. In
+  run 017 the nine leads were 27.3 to 42.3 ps at SS.
 * Port registers whose gate or leaf buffer arrives more than 30 ps late are
   fed one level earlier, and a move is kept only where it brings the group
   nearer the mean. The port budgets count from the mean arrival at the
@@ -682,7 +689,10 @@ It holds only while the mean insertion at SS stays under
 uncertainty. On the routed layout of run 014 the mean is 379.4 ps at SS and
 the bound misses by 35.5 ps. Run 015 took the inverter ahead of the first
 stage out of the RTL and put the port buffer beside the pin at the route
-stage; with a mean of 349.6 ps at SS the bound holds by 9.7 ps.
+stage; with a mean of 349.6 ps at SS the bound holds by 9.7 ps. The route
+stage also puts the first stage beside that buffer, because placement left it
+42 um from the pin in run 017 and the bound missed by 31.9 ps at global route.
+With the move, sign-off read +21.6 ps at a mean of 347.8 ps.
 
 After the tree the mode's SDC is read again with the tree marked built, so the
 port budgets follow the tree, then setup is repaired at SS and hold at FF. The

@@ -187,3 +187,21 @@ before the tree. Hold before the tree is not a target.
      - 0
      - passes
      - 28,951 (64%)
+   * - 017
+     - clean checkout from synthesis, RTL with refresh steps (aade023), SRAM taps after a first global route (runs/017-closure.rst)
+     - global route and repair
+     - -35.7 (SS, global route)
+     - -1,004.8
+     - +25.9 (SS), +10.0 (FF)
+     - 0
+     - not run
+     - 29,016 (64%)
+   * - 017 signoff
+     - run 017 routed, first stage of the reset synchronizer at its pin (01cf62b); ECO, leakage recovery, views; ``make signoff SIGNOFF_FLAGS=--record``
+     - GDS of both levels; ``obmc`` PASS, ``obmc_eco`` PASS, every project script passes
+     - +0.02 (SS, extracted); +0.37 after recovery
+     - 0
+     - +7.4 (SS), +3.9 (TT), +0.8 (FF)
+     - 0
+     - 0 markers, passes
+     - 29,016 (64%)

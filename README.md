@@ -9,86 +9,80 @@ lanes, and blends them into the held prediction. It is hardened as one flat
 ASAP7 macro at 1.125 GHz with nine SRAMs. Both pipes of the decoder use the
 same macro.
 
-<img src="runs/015/routed.png" width="640" alt="routed obmc, M2 to M7: SRAM columns along the north edge, M7 power straps">
+<img src="runs/017/routed.png" width="640" alt="routed obmc, M2 to M7: SRAM columns along the north edge, M7 power straps">
 
-Routed block (run 015, M2 to M7 drawn): 421.8 x 106.9 um core, 64%
+Routed block (run 017, M2 to M7 drawn): 421.8 x 106.9 um core, 64%
 utilization, SRAM columns along the north edge, the register slave and
 scanner at the west end, the buffer SRAMs at the east end. The placement
 picture is runs/placed.png.
 
 ## Targets
 
-Figures are from run 016, round 016b: `make signoff SIGNOFF_FLAGS=--release`
-at commit c72525b in the repository's build folder, whose stages matched
-the checkout by content (runs/016-release.rst). runs/signoff.csv holds the
-figures that round 016a recorded for both levels. The layout up
-to detailed routing is run 015's (runs/015-closure.rst): the RTL of that run
-and of this commit give the same netlist. `obmc` is the closed block, and
-`obmc_eco` the same layout after the leakage-recovery ECO.
+Figures are from run 017: `make signoff SIGNOFF_FLAGS=--record` in a clean
+checkout, built from synthesis at commit 7ad67be with the route stage run
+again at commit 01cf62b, and signed off at 01cf62b (runs/017-closure.rst).
+runs/signoff.csv holds the figures that this run recorded for both levels.
+`obmc` is the closed block, and `obmc_eco` the same layout after the
+leakage-recovery ECO.
 
 | Target | Limit | `obmc` | `obmc_eco` |
 |---|---|---|---|
 | Sustained 64x64 unit, both passes | 2,400 cycles | 2,237.5 | same RTL |
 | Lone 64x64 unit (reported, no limit) | | 2,517 cycles | same RTL |
-| Window read to blended write | 16 cycles | 13 edges at `LANES` 2, 4 and 8; reused windows of references down to half the frame's size 15 edges; of references 4 and 8 times smaller 17 edges where the check stops and up to 27 in a copy that does not stop, a listed miss (`make pipeline-check`) | same RTL |
+| Window read to blended write | 16 cycles | 13 edges at `LANES` 2, 4 and 8, for every emitting step, refresh steps of references down to 1:16 included (`make pipeline-check`) | same RTL |
 | Tag lookup and hit decision | 1 cycle | every answer in the next cycle, against a shadow tag table (`make pipeline-check`) | same RTL |
-| Setup, func, after routing | 0 ps | +9.5 ps at SS, +122.6 at TT, +167.1 at FF | +5.1 ps at SS, +112.0 at TT, +161.4 at FF |
-| Hold, func, after routing | 0 ps | +12.4 ps at SS, +6.6 at TT, +0.04 at FF | +12.4 ps at SS, +6.6 at TT, +0.04 at FF |
-| Setup and hold, shift, after routing | 0 ps | setup +595.0 ps at SS; hold as in func | setup +595.0 ps at SS; hold as in func |
-| `rst_n` bound | 889 ps | met: every setup path at SS holds +9.5 ps or more (+124.1 ps at TT) | met (+122.1 ps at TT) |
-| Clock pin slew at TT | 60 ps | 31.6 ps | 31.6 ps |
-| Slew, capacitance, fanout, port buffers, port register spread | Liberty and SDC, 44.45 ps | pass | pass |
+| Setup, func, after routing | 0 ps | +0.02 ps at SS, +117.7 at TT, +173.3 at FF; TNS 0 | +0.37 ps at SS, +117.5 at TT, +173.2 at FF; TNS 0 |
+| Hold, func, after routing | 0 ps | +7.4 ps at SS, +3.9 at TT, +0.8 at FF | the same |
+| Setup and hold, shift, after routing | 0 ps | setup +610.5 ps at SS, +711.7 at TT, +765.1 at FF; hold as in func | the same |
+| `rst_n` bound | 889 ps | +21.6 ps at SS | +13.7 ps at SS |
+| Clock pin slew at TT | 60 ps | 41.7 ps | 41.7 ps |
+| clk skew and mean arrival (sign-off) | reported | 73.7 ps; 347.8 / 261.0 / 212.3 ps at SS / TT / FF | same tree |
+| Slew, capacitance, fanout, port buffers, port register spread | Liberty and SDC, 44.45 ps | pass (spread 30.9 ps at SS) | pass |
 | Router markers, DRC, LVS | 0, no class beyond a stock block's | 0, pass, pass | 0, pass, pass |
-| Power on the workload at TT (reported) | | 75.09 mW (clock 11.84, leakage 1.43) | 74.29 mW (leakage 1.27) |
-| Static IR drop per rail | 2% | 0.93% VDD (6.52 mV), 0.91% VSS | 0.93% VDD (6.51 mV), 0.91% VSS |
-| Utilization (specification's definition) | 70% | 63.80% (`make utilization`) | same placement |
-| SLVT cells | at most 32% after recovery | 16.20% (closure spends it freely) | 2.38% (`make vt-mix-recovered`) |
-| RVT cells | at least 35% after recovery | 72.78% | 82.83% |
-| Standard-cell leakage at SS / TT | reported | 1.753 / 0.232 mW | 0.922 / 0.093 mW (-47.4%, -59.9%) (`make recover`) |
-| SRAM clock lead on its drivers at SS | 20 to 60 ps (specification) | 21.2 to 42.8 ps on six SRAMs; 2.2, -7.4 and -17.3 ps on cache bank 0 and the two scanner SRAMs, a listed miss (`make clock-tree`) | same clock tree |
+| Power on the workload at TT (reported) | | 75.77 mW (clock 12.21, leakage 1.44) | 74.98 mW (leakage 1.28) |
+| Static IR drop per rail | 2% | 0.88% VDD (6.19 mV), 0.94% VSS (6.61 mV) | 0.88% VDD, 0.94% VSS (6.55 mV) |
+| Utilization (specification's definition) | 70% | 63.94% (`make utilization`) | same placement |
+| SLVT cells | at most 32% after recovery | 17.22% (closure spends it freely) | 3.45% (`make vt-mix-recovered`) |
+| RVT cells | at least 35% after recovery | 71.61% | 81.83% |
+| Standard-cell leakage at SS / TT | reported | 1.816 / 0.242 mW | 1.003 / 0.106 mW (-44.8%, -56.1%) (`make recover`) |
+| SRAM clock lead on its drivers at SS | 20 to 60 ps (specification) | 27.3 to 42.3 ps on all nine SRAMs (`make clock-tree`, global-route parasitics) | same clock tree |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 18 of 20 control (90%) | the same |
 | Coverage | 90% lines and branches | 99.51%, 99.13% | the same |
 
 ## Status
 
-Both sign-off levels pass: the release run gave "SIGNOFF PASS obmc: 29 passed" and
-"SIGNOFF PASS obmc_eco: 31 passed", with the release bars applied. The recovered level meets
-the Vt mix with 2.38% SLVT and 82.83% RVT, and its standard-cell leakage is
-47.4% lower at SS and 59.9% lower at TT than the closed block's. The views of
-the release (views/, `[[rebuilt]]` in signoff/obmc_eco.toml) pass their own
-check against the block's timing. The outline stays: die 424.152 x 109.080 um
-(46,266 um2), core 421.848 x 106.920 um (45,104 um2).
+The design is signed off. One `make signoff` from a clean checkout gave
+"SIGNOFF PASS obmc: 28 passed" and "SIGNOFF PASS obmc_eco: 30 passed", and
+every script of the project passed beside them, each `-bad` run failing as
+it must (run 017). signoff/pending is empty. The recovered level meets the Vt
+mix with 3.45% SLVT and 81.83% RVT. The views in views/ come from that run's
+recovered database and pass their own check. The outline stays: die 424.152
+x 109.080 um (46,266 um2), core 421.848 x 106.920 um (45,104 um2).
 
-The design is still not signed off as a whole, because `make signoff` also
-runs the project's own scripts, and two of them fail on listed misses
-(signoff/pending):
+What changed in run 017:
 
-* `pipeline-check`: with references 4 and 8 times smaller than the frame,
-  which the interface allows, rows that reuse one vertical window are written
-  up to 27 edges after the read that completed it, against 16 (17 where the
-  check stops, at every `LANES` value). No fix is designed yet. References
-  down to half the frame's size, and unscaled ones, meet the limit (13 and
-  15 edges).
-* `clock-tree`: three SRAM clocks lead their drivers by 2.2, -7.4 and
-  -17.3 ps at SS, against 20 to 60 ps. Timing is met with them. A trial that
-  moves the taps after a first global route put all nine leads within 25.0
-  to 54.3 ps at global route (runs/016-release.rst) and is the next change of
-  the flow.
+* Refresh steps (runs/017-refresh.rst). An output row whose vertical window
+  needs no new reference row reads the newest row again, so every emitting
+  step is written 13 edges after its own read. References 4 to 16 times
+  smaller than the frame, which missed the 16-cycle limit by up to 11
+  cycles, now meet it. Unscaled throughput is unchanged.
+* SRAM clock taps are chosen again after a first global route, in a session
+  of its own, so all nine SRAM clocks lead their drivers by 27 to 42 ps at
+  SS (three were at 2.2, -7.4 and -17.3 ps in run 016).
+* The route stage puts the reset synchronizer's first stage beside the
+  `rst_n` port buffer, because placement had left it 42 um away and the
+  bound missed by 31.9 ps at global route.
 
-Every other script passes, with each `-bad` run failing as it must.
-
-What changed in run 016: the timing ECO fixes hold misses that are left by
-swapping the Vt of clock buffers on one side of the path (the three scan
-hops of run 015c, -3.1 ps at FF, are met, and the worst hold at FF is now
-+0.04 ps on a scanner SRAM input); `make signoff`
-builds and signs off both levels; the walk at `LANES` = 8 no longer misses
-its issue parity on reused windows (18 to 15 edges, and 2,749.5 cycles a unit
-instead of 3,772.2), with the 4-lane netlist unchanged.
+What is thin: setup at SS holds by +0.02 ps on the closed block, on the path
+from the strip walk's issue decision into the lookup key registers. The
+timing ECO stops as soon as no path misses and keeps no margin of its own.
+Release 1.0 (doc/release_notes.rst) is the earlier state at commit e54ebce.
 
 RTL freeze stands at commit 6c9d20c with the changes that reports called
 for: the tag array in eight groups (commit dbe21c8), the group lookup and
-three timing fixes of run 014's sign-off paths (commit 1ede8e4), and the
-8-lane walk (commit 95c5eeb). The planned size of about 50,000 cells was
+three timing fixes of run 014's sign-off paths (commit 1ede8e4), the
+8-lane walk (commit 95c5eeb) and refresh steps (commit aade023, called for by
+the failing upscaled case of `make pipeline-check`). The planned size of about 50,000 cells was
 low: the block as specified needs about 95,000 at four lanes, and fewer lanes
 cannot meet the throughput target (doc/specification.rst, Cell count).
 `LANES` = 8 works but is slower than 4 (2,749.5 cycles a unit).
@@ -121,8 +115,8 @@ also needs `rumur` (Debian package).
 
 | Command | What it does |
 |---|---|
-| `make signoff` | the whole flow to GDS, the leakage recovery and the views, the whole sign-off run of both levels and, beside them, the project's own checks (outside CI; the stage times of runs 015 and 016 add up to about 3.5 hours on 8 threads, the two sign-off runs about 50 minutes side by side, but no clean checkout was timed as one run; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `--release` applies the release bars and compares with that record, never both in one run) |
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks beside the flow through detailed placement, then the early sign-off and the floorplan check (1,728 s from a clean checkout of commit f5cb5e2 with an empty HOME, at low priority beside the release run; 1,404 s on commit 4d4cd76 with the machine otherwise idle) |
+| `make signoff` | the whole flow to GDS, the leakage recovery and the views, the whole sign-off run of both levels and, beside them, the project's own checks (outside CI; from a clean checkout in run 017, about 2.0 hours of stages to GDS on 8 threads, then 4,283 s for the recovery, the views, both sign-off runs and the scripts; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `--release` applies the release bars and compares with that record, never both in one run) |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks beside the flow through detailed placement, then the early sign-off and the floorplan check (1,477 s from a clean checkout of commit 4aebf33 with an empty HOME, at low priority beside a detailed route; 1,404 s on commit 4d4cd76 with the machine otherwise idle) |
 | `make eco` | the timing ECO on the routed database: cells of failing paths, slew drivers, hold captures and clock buffers of hold misses swapped to another Vt of the same layout on extracted parasitics, applied to the routed database in a session of its own; no wire changes (round 016b: 211 cells, two of them clock buffers for the three scan hops) |
 | `make recover`, `recover-gds` | the leakage-recovery ECO on the closed database, which writes the level `obmc_eco`, and its GDS |
 | `make vt-mix-recovered` (with `-bad`), `scan-shift-recovered` | Vt limits and scan flush of the recovered database |
