@@ -117,7 +117,7 @@ also needs `rumur` (Debian package).
 |---|---|
 | `make signoff` | the whole flow to GDS, the leakage recovery and the views, the whole sign-off run of both levels and, beside them, the project's own checks (outside CI; from a clean checkout in run 017, about 2.0 hours of stages to GDS on 8 threads, then 4,283 s for the recovery, the views, both sign-off runs and the scripts; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `--release` applies the release bars and compares with that record, never both in one run) |
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks beside the flow through detailed placement, then the early sign-off and the floorplan check (1,151 s from a clean checkout of commit e7379ee with an empty HOME, the machine otherwise idle) |
-| `make eco` | the timing ECO on the routed database: cells of failing paths, slew drivers, hold captures and clock buffers of hold misses swapped to another Vt of the same layout on extracted parasitics, applied to the routed database in a session of its own; no wire changes (round 016b: 211 cells, two of them clock buffers for the three scan hops) |
+| `make eco` | the timing ECO on the routed database: cells of failing paths, slew drivers, hold captures and clock buffers of hold misses swapped to another Vt of the same layout on extracted parasitics, applied to the routed database in a session of its own; no wire changes (run 017: 405 cells of failing paths and 12 slew drivers, no clock buffer) |
 | `make recover`, `recover-gds` | the leakage-recovery ECO on the closed database, which writes the level `obmc_eco`, and its GDS |
 | `make vt-mix-recovered` (with `-bad`), `scan-shift-recovered` | Vt limits and scan flush of the recovered database |
 | `make model` | the Murphi models, with the configurations that must fail |
