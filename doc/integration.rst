@@ -208,10 +208,13 @@ The two resets are independent (Interface of the OBMC blender, Resets).
 * A core reset must not come while AXI reads are outstanding. Software writes
   ``CTRL.halt`` = 1, waits until ``STATUS.halted`` reads 1, asserts ``rst_n``,
   and clears ``CTRL.halt`` after the reset.
-* After every core reset, software writes the configuration set and then
-  ``CFG_READY`` again, because a reset during a copy can clear ``CFG_READY``
-  without the core keeping the set (Interface of the OBMC blender,
-  Configuration set). A slave reset alone clears ``CFG_READY`` and may come
+* A core reset during a configuration copy can clear ``CFG_READY`` without
+  the core keeping the set. So, while ``rst_n`` is still low and at least 8
+  ``clk`` and 4 ``hclk`` cycles after asserting it, software reads
+  ``CFG_READY``. If it reads 0, software writes the set of the frame that the
+  streams restart with and then ``CFG_READY``, and only then releases
+  ``rst_n``. If it reads 1, the offered set is kept for the first frame-start
+  after the reset. A slave reset alone clears ``CFG_READY`` and may come
   only while ``CFG_READY`` is 0 or the core is halted or in reset.
 * The inter predictor and reconstruction are reset with the block, or restart
   their streams at a frame-start record and a block boundary. After a core
@@ -226,7 +229,7 @@ The two resets are independent (Interface of the OBMC blender, Resets).
      - ``rst_n`` low
      - ``hresetn`` low
    * - ``cmd_ready``, ``mi_ready``, ``pred_ready``, ``out_valid``, ``axi_arvalid``, ``axi_rready``
-     - low from the second rising ``clk`` edge at which ``rst_n`` is sampled low, until the third rising edge after it is sampled high
+     - low from the second rising ``clk`` edge at which ``rst_n`` is sampled low. They rise on the third rising edge at which ``rst_n`` is sampled high, when the core leaves reset, so the first transfer can happen on the fourth
      - as before the reset
    * - ``ahb_hreadyout``, ``ahb_hresp``
      - high and low, at all times
@@ -239,8 +242,9 @@ The two resets are independent (Interface of the OBMC blender, Resets).
      - not reset
 
 The core's control state is held in reset from the third edge at which
-``rst_n`` is sampled low, and the core leaves reset together on the third
-rising edge after ``rst_n`` is sampled high.
+``rst_n`` is sampled low, and the core leaves reset on the third rising edge
+at which ``rst_n`` is sampled high, so the first transfer can happen on the
+fourth.
 
 Port budgets
 ------------

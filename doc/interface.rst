@@ -228,9 +228,9 @@ block of width ``w`` and height ``h`` has units of ``uw = min(w, 64)`` by
 ``uh = min(h, 64)`` in raster order. Each unit is sent as its luma rows from
 top to bottom, then its Cb rows, then its Cr rows. A luma row takes
 ``ceil(uw / 8)`` beats and a chroma row ``ceil(uw / 16)`` beats, each beat
-holding eight samples from left to right. A chroma row of four samples uses
-samples 0 to 3 of its beat, and samples 4 to 7 are ignored on input and zero on
-output.
+holding eight samples from left to right. A row of fewer than eight samples
+uses the first samples of its beat, and the others are ignored on input and
+zero on output.
 
 .. list-table:: Beats per unit
    :header-rows: 1
@@ -332,7 +332,8 @@ An error response (``SLVERR`` or ``DECERR``) on any beat is used as data. It
 sets the sticky bit ``STATUS.axi_error`` and counts one in
 ``AXI_ERROR_COUNT`` for each such beat. A beat whose ID has no read
 outstanding is accepted, dropped, and counted in ``STRAY_COUNT``, and it sets
-``STATUS.stray``.
+``STATUS.stray``. A stray beat with an error response counts in both
+``AXI_ERROR_COUNT`` and ``STRAY_COUNT`` and sets both sticky bits.
 
 Register slave
 --------------
@@ -356,8 +357,8 @@ any block of the frame. Software writes the set for a frame and then writes 1
 to ``CFG_READY``. The copy waits until ``CFG_READY`` is 1, and it clears
 ``CFG_READY`` once it is complete. While ``CFG_READY`` is 1, writes to the
 configuration set are ignored, so a copy never takes a mixture of two sets.
-Software writes the set of the next frame only after it reads ``CFG_READY``
-as 0.
+Software writes the set of the next frame, and 1 to ``CFG_READY``, only after
+it reads ``CFG_READY`` as 0.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -386,7 +387,7 @@ as 0.
    * - 0x010
      - ``MISS_COUNT``
      - RO
-     - lines read over AXI
+     - lines read over AXI, counted at their AR handshake
    * - 0x014
      - ``AXI_ERROR_COUNT``
      - RO
@@ -432,10 +433,11 @@ as 0.
      - RW, set
      - bits 13:0 ``RefUpscaledWidth - 1``, bits 29:16 ``RefFrameHeight - 1``
 
-Every register resets to 0 except where a reset value is given. The status
-registers are copies of counters in the core. They follow the core within
-about 20 ``hclk`` cycles, and the copies of all of them are taken at one
-``clk`` edge. The counters wrap at 2\ :sup:`32` and are cleared only by a core
+Every register resets to 0 except where a reset value is given. Bits that
+the table does not list read as 0, and writes to them are ignored. The status
+registers are copies of counters in the core, and the copies of all of them
+are taken at one ``clk`` edge. A status read shows every event at the ports
+that came 20 or more ``hclk`` cycles before its address phase. The counters wrap at 2\ :sup:`32` and are cleared only by a core
 reset. ``STATUS.halted`` is 1 once the core has seen ``CTRL.halt``, has stopped
 issuing reads, and has received every beat of the reads it issued.
 
@@ -453,15 +455,19 @@ The two resets are independent.
 asserted and released synchronously. From the second rising edge of ``clk``
 at which ``rst_n`` is sampled low, ``cmd_ready``, ``mi_ready``,
 ``pred_ready``, ``out_valid``, ``axi_arvalid`` and ``axi_rready`` are low, and
-from the third all control state of the core is held in reset. They stay low
-until the third rising edge after ``rst_n`` is sampled high again, when the
-core leaves reset. ``rst_n`` must be low for
+from the third all control state of the core is held in reset. They rise on
+the third rising edge at which ``rst_n`` is sampled high, when the core leaves
+reset, so the first transfer can happen on the fourth. ``rst_n`` must be low for
 at least 4 ``clk`` cycles, and ``clk`` must run while it is low. A core reset
 drops every block in flight and every queued record and command, clears the
 reference cache and the counters, and leaves the register slave as it is. A
 core reset during a configuration copy ends that copy, and ``CFG_READY`` may
-then read 0 although the core has not kept the set, so software writes the set
-and ``CFG_READY`` again after every core reset. The
+then read 0 although the core has not kept the set. So, while ``rst_n`` is
+still low and at least 8 ``clk`` and 4 ``hclk`` cycles after asserting it,
+software reads ``CFG_READY``. If it reads 0, software writes the set of the
+frame that the streams restart with and then ``CFG_READY``, and only then
+releases ``rst_n``. If it reads 1, the offered set is kept for the first
+frame-start after the reset. The
 inter predictor and reconstruction are reset with the block, or restart their
 streams at a frame-start record and a block boundary.
 

@@ -575,7 +575,8 @@ next. The second stage closes the six ready and valid outputs directly, so the
 ports still shut on the second edge at which ``rst_n`` is sampled low. A
 distribution stage of twenty flops follows, which all take the second stage's
 output on the same edge, so the units are reset from the third edge and leave
-reset together on the third edge after ``rst_n`` is sampled high. Twelve of
+reset together on the third rising edge at which ``rst_n`` is sampled high,
+so the first transfer can happen on the fourth. Twelve of
 the copies drive one group each: the three input
 skids, the AXI port handshakes, the output skid, and the resets of the register
 slave's core side, the scanner, the sequencer, the cache, the interpolator,
@@ -1213,7 +1214,7 @@ That is 1,104 x 8 = 8,832 samples of horizontal filtering and 1,104 x 2 =
      - Note
    * - bench workload run, sustained (commit 868e1af)
      - 2,237.5
-     - mean time between the ends of units 1 to 4 of six, every line resident after the first unit
+     - mean of the four intervals from the end of unit 0 to the end of unit 4, units counted from 0, of six, every line resident after the first unit
    * - sequencer unit test, LANES = 4 (commit 868e1af)
      - 2,248
      - 1,104 steps a unit, ideal 2,208
