@@ -47,11 +47,11 @@ proc same_layout {a b} {
     return [expr {[llength [$a getMTerms]] == [llength [$b getMTerms]]}]
 }
 
-# Cells of every path that misses setup, and the register that launches it, to SLVT where the SLVT
+# Cells of every path below the setup margin, and the register that launches it, to SLVT where the SLVT
 # cell has the same layout. A round that breaks hold at FF takes back the swaps on the paths that miss.
-proc path_cells {delay scene paths} {
+proc path_cells {delay scene paths {margin 0}} {
     set names {}
-    foreach path [find_timing_paths -path_delay $delay -scenes $scene -slack_max 0 -group_path_count $paths -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay $delay -scenes $scene -slack_max $margin -group_path_count $paths -endpoint_path_count 1] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {[sta::object_type $pin] eq "Pin"} { lappend names [get_full_name [get_cells -of_objects $pin]] }
@@ -62,12 +62,12 @@ proc path_cells {delay scene paths} {
 
 # The cell names of all paths are read before the first swap, because a swap deletes the paths found.
 proc swap_paths_to_slvt {rounds paths} {
-    global block
+    global block eco_setup_margin
     set db [ord::get_db]
     set swapped [dict create]
     for {set round 1} {$round <= $rounds} {incr round} {
         set changes 0
-        foreach name [path_cells max ss $paths] {
+        foreach name [path_cells max ss $paths $eco_setup_margin] {
             set inst [sta::sta_to_db_inst [get_cells $name]]
             set master [$inst getMaster]
             if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base vt]} continue

@@ -173,6 +173,9 @@ set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # Hold margin of the timing ECO on the routed database, whose parasitics are extracted
 set eco_hold_margin 5
+# Setup margin of the timing ECO's swaps: sign-off read 3.2 ps less than the ECO's own extraction at
+# SS in run 016, and the ECO without a margin left +0.02 ps at sign-off in run 017.
+set eco_setup_margin 3
 # Setup margin of the repairs before routing: global-route slack read 2.4 ps better than the
 # extracted routed layout at SS (run 014).
 set setup_margin 5
