@@ -106,15 +106,18 @@ set_max_delay -ignore_clock_latency 889 -from [get_clocks clk] -to [get_pins {u_
 # Configuration request: no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_regs.u_cfg_req_sync.first_stage*/D}]
 
-# Configuration acknowledge, slave to core
+# Configuration acknowledge, slave to core. The core's four-cycle hold after a capture relies on this
+# bound, because a slave reset's drop of cfg_ack must reach the first stage within one clk period.
 set_max_delay -ignore_clock_latency 889 -from [get_clocks hclk] -to [get_pins {u_regs.u_cfg_ack_sync.first_stage*/D}]
 # Configuration acknowledge: no hold check
 set_false_path -hold -from [get_clocks hclk] -to [get_pins {u_regs.u_cfg_ack_sync.first_stage*/D}]
 
 # Configuration capture: the set is frozen while cfg_ack is up, and the core loads it through the
-# capture gate, which the synchronized acknowledge opens.
+# capture gate, which the synchronized acknowledge opens. A slave reset is the only other change of the
+# set, and it drops cfg_ack on the same hclk edge.
 set_max_delay -ignore_clock_latency 889 -from [get_clocks hclk] -to $capture_registers
-# Configuration capture: no hold check
+# Configuration capture: no hold check. A capture whose data a slave reset changes inside its hold
+# window is discarded, because cfg_ack_clk falls within the four cycles that the core holds cfg_req.
 set_false_path -hold -from [get_clocks hclk] -to $capture_registers
 
 # Status request, slave to core

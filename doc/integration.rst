@@ -211,8 +211,12 @@ The two resets are independent (Interface of the OBMC blender, Resets).
 * After every core reset, software writes the configuration set and then
   ``CFG_READY`` again, because a reset during a copy can clear ``CFG_READY``
   without the core keeping the set (Interface of the OBMC blender,
-  Configuration set). A slave reset alone clears ``CFG_READY`` and may come
-  only while ``CFG_READY`` is 0 or the core is halted or in reset.
+  Configuration set).
+* A slave reset alone may come only while ``CFG_READY`` reads 0,
+  ``STATUS.halted`` reads 1 or the core is in reset. After it, software offers
+  the same set again if ``CFG_READY`` read 1 before the reset, and otherwise
+  the set of the next frame, writing every register of the set in both cases
+  (Interface of the OBMC blender, Resets).
 * The inter predictor and reconstruction are reset with the block, or restart
   their streams at a frame-start record and a block boundary. After a core
   reset the block drops every mode-info record until the first frame-start

@@ -357,7 +357,9 @@ to ``CFG_READY``. The copy waits until ``CFG_READY`` is 1, and it clears
 ``CFG_READY`` once it is complete. While ``CFG_READY`` is 1, writes to the
 configuration set are ignored, so a copy never takes a mixture of two sets.
 Software writes the set of the next frame only after it reads ``CFG_READY``
-as 0.
+as 0. No copy runs while ``STATUS.halted`` reads 1, so ``CFG_READY`` read in
+that state tells whether the last offer is still pending (1) or a copy has
+taken it (0).
 
 .. list-table:: Registers
    :header-rows: 1
@@ -437,7 +439,8 @@ registers are copies of counters in the core. They follow the core within
 about 20 ``hclk`` cycles, and the copies of all of them are taken at one
 ``clk`` edge. The counters wrap at 2\ :sup:`32` and are cleared only by a core
 reset. ``STATUS.halted`` is 1 once the core has seen ``CTRL.halt``, has stopped
-issuing reads, and has received every beat of the reads it issued.
+issuing reads, has received every beat of the reads it issued, and has no
+configuration copy in progress.
 
 A reference's width and height must satisfy AV1's limits against the frame
 (``2 * FrameWidth >= RefUpscaledWidth``, ``FrameWidth <= 16 * RefUpscaledWidth``
@@ -477,10 +480,32 @@ because AHB releases it in step with ``hclk``. At every rising edge of
 ``hclk`` at which ``hresetn`` is low, every register returns to its reset
 value and no transfer is taken. A transfer may start in the first cycle after
 ``hresetn`` is sampled high. ``hresetn`` must be low for at least 2 ``hclk``
-cycles. A reset of the register slave alone clears ``CFG_READY``, so the next
-frame-start copy waits until software has written the set again. It must not
-come while a copy is in progress, which software ensures by resetting the
-slave only while ``CFG_READY`` is 0 or the core is halted or in reset.
+cycles.
+
+A reset of the register slave alone leaves the core and the set it holds as
+they are. The core keeps no copy that such a reset meets. It asks again, and
+the copy waits until software has written the set and ``CFG_READY`` again, so
+a frame only ever uses a set that software offered, never reset values or a
+mixture. Because the reset clears every register of the set, software writes
+all of them again after it, not only those that differ from the last set.
+``CTRL.halt`` is cleared too, so the core is no longer halted after the reset.
+
+Software must know at the reset whether its last offer has been taken, so it
+resets the slave alone only while one of these holds:
+
+* ``CFG_READY`` reads 0. The last offer has been taken, or none was made, and
+  no copy can start.
+* ``STATUS.halted`` reads 1. No copy runs, and ``CFG_READY`` read in this state
+  shows whether the offer is still pending.
+* The core is in reset.
+
+If ``CFG_READY`` read 1 before the reset, that offer was not taken, and
+software writes the same set and then ``CFG_READY`` again after the reset. If
+it read 0, software goes on with the set of the next frame. A slave reset
+while ``CFG_READY`` is 1 and the core is neither halted nor in reset is not
+allowed. A copy can then finish just before the reset, and software cannot
+tell whether to offer the set again, so the next frame could take the set of
+the frame before.
 
 Requests that meet
 ------------------
@@ -508,7 +533,7 @@ Requests that meet
    * - A frame-start record before ``CFG_READY``
      - Blocks of the new frame wait for the copy
    * - ``CTRL.halt`` set
-     - No new read is issued, and blocks that need no read go on. Blocks that need a read wait until ``halt`` is cleared
+     - No new read is issued, and blocks that need no read go on. Blocks that need a read wait until ``halt`` is cleared, and so does a frame-start copy that has not started. A copy under way completes
    * - Back-pressure on ``out_ready``
      - The block holds its output, then stops accepting predictions when its buffer is full
    * - Back-pressure on AXI ``arready``

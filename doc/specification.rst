@@ -336,8 +336,9 @@ send their AR and the slot of a registered allocation, and pulses ``inv_done`` i
 while ``inv_req`` is high. ``fills_idle`` is high while no fill slot is busy,
 counting the slot of a registered allocation; it is taken from the slot state
 alone, not from the lookup, because a register of the lookup's allocation set
-the worst path of the routed trial layout (run 012). ``halt`` stops allocation, and ``STATUS.halted`` is
-``halt`` and ``fills_idle`` together.
+the worst path of the routed trial layout (run 012). ``halt`` stops allocation, and the core reports
+``halt`` and ``fills_idle`` together as ``halted``, from which the slave forms ``STATUS.halted`` (see
+Clocks, resets and test).
 
 Sequencer to interpolator
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -588,13 +589,37 @@ twelve flops (run 012). Synthesis keeps the copies apart (registers named
 ``*replica*``), because it would merge equal registers.
 
 The configuration set crosses by a four-phase handshake. At a frame marker the
-core raises ``cfg_req``. The slave answers ``cfg_ack`` once ``CFG_READY`` is 1,
-and ignores writes to the set from then on. The core captures the set from the
-slave's registers on the synchronized ``cfg_ack`` and drops ``cfg_req``. The
-slave then clears ``CFG_READY`` and drops ``cfg_ack``. The status counters
-cross the other way by the same scheme, in a loop, with the request on the
-slave side. ``CTRL.halt`` and ``STATUS.halted`` cross each through its own
-``obmc_sync``.
+core raises ``cfg_req``. The slave answers ``cfg_ack`` once ``CFG_READY`` is 1
+and ``CTRL.halt`` is 0, and ignores writes to the set from then on. The core
+captures the set from the slave's registers on the synchronized ``cfg_ack``
+(``cfg_ack_clk``), holds ``cfg_req`` for four more cycles in which
+``cfg_ack_clk`` must stay high, and then drops ``cfg_req`` and pulses
+``copy_done``. The slave then clears ``CFG_READY`` and drops ``cfg_ack``. The
+status counters cross the other way by the same scheme, in a loop, with the
+request on the slave side and without the hold. ``CTRL.halt`` and the core's
+``halted`` cross each through its own ``obmc_sync``. ``STATUS.halted`` reads
+the synchronized ``halted`` while ``CTRL.halt`` is set and ``cfg_ack`` is low.
+No acknowledge starts while ``CTRL.halt`` is set, so once ``STATUS.halted``
+reads 1 no copy is under way and ``CFG_READY`` stays as it is until software
+writes it, clears the halt or resets the slave.
+
+A reset of the register slave alone returns the staging registers to their
+reset values and drops ``cfg_ack`` on the same ``hclk`` edge, and the core's
+configuration is left as it is. A capture is spoiled when that edge comes at
+or before the capture edge. The drop then reaches the first stage of
+``u_cfg_ack_sync`` within one ``clk`` period of the capture, which is the
+crossing's bound of 889 ps, so the first stage holds it from the second edge
+after the capture at the latest and ``cfg_ack_clk`` is low from the third.
+The four cycles of the hold cover that edge. When ``cfg_ack_clk`` falls during
+the hold, the core gives no ``copy_done``, keeps ``cfg_req`` up and captures
+again on the next acknowledge, which the slave gives only after software has
+written the set and ``CFG_READY`` again. The blocks of the frame wait for
+``copy_done``, so they never use a discarded capture. A slave reset after the
+hold but before the slave has seen ``cfg_req`` fall comes after a complete
+copy, yet ``CFG_READY`` then reads 0 just as after a reset that spoiled the
+capture. Software cannot tell the two apart, which is why the interface allows
+a slave reset only while ``CFG_READY`` reads 0, ``STATUS.halted`` reads 1 or
+the core is in reset. The hold makes a copy four ``clk`` cycles longer.
 
 A register group of eight bits or more that has an enable is clocked through
 ``obmc_clock_gate``, whose test enable is ``scan_en | test_mode``. Smaller

@@ -3,8 +3,10 @@
 // The AHB-Lite slave answers every transfer with zero wait states and keeps the
 // staging copy of the configuration set on hclk. At a frame marker the core asks
 // for a copy by a four-phase handshake, and it captures the whole set while the
-// slave holds it frozen behind CFG_READY. The status counters come back the other
-// way by the same handshake, run in a loop that the slave keeps requesting.
+// slave holds it frozen behind CFG_READY. The core keeps a capture only once the
+// acknowledge has stayed up past it, and otherwise asks again. The status
+// counters come back the other way by the same handshake, run in a loop that
+// the slave keeps requesting.
 module obmc_regs (
   input  logic clk,
   input  logic reset,
@@ -168,7 +170,7 @@ module obmc_regs (
       cfg_ack <= 1'b0;
     end else begin
       cfg_ready <= cfg_ready_next;
-      cfg_ack <= cfg_ack ? cfg_req_hclk : (cfg_req_hclk & cfg_ready);
+      cfg_ack <= cfg_ack ? cfg_req_hclk : (cfg_req_hclk & cfg_ready & ~halt_request);
     end
   end
 
@@ -310,6 +312,11 @@ module obmc_regs (
     .sync_out(halted_hclk)
   );
 
+  // No acknowledge starts while CTRL.halt is set, so once STATUS.halted reads 1
+  // no copy runs and CFG_READY tells whether the offer is still pending.
+  logic status_halted;
+  assign status_halted = halted_hclk & halt_request & ~cfg_ack;
+
   // Read data for the next data phase
   logic [31:0] count_miss;
   logic [31:0] count_axi_error;
@@ -338,7 +345,7 @@ module obmc_regs (
       INDEX_ID: read_stored = ID_VALUE;
       INDEX_CTRL: read_stored = {31'd0, halt_request_next};
       INDEX_CFG_READY: read_stored = {31'd0, cfg_ready_next};
-      INDEX_STATUS: read_stored = {28'd0, sticky_stray, sticky_mismatch, sticky_axi_error, halted_hclk};
+      INDEX_STATUS: read_stored = {28'd0, sticky_stray, sticky_mismatch, sticky_axi_error, status_halted};
       INDEX_MISS: read_stored = count_miss;
       INDEX_AXI_ERROR: read_stored = count_axi_error;
       INDEX_STRAY: read_stored = count_stray;
@@ -406,6 +413,9 @@ module obmc_regs (
   logic cfg_ack_clk;
   logic copy_start;
   logic cfg_capture;
+  logic cfg_holding;
+  logic [1:0] hold_count;
+  logic hold_done;
   logic capture_clock;
 
   // As on the status loop, the acknowledge reads as high out of reset.
@@ -421,15 +431,26 @@ module obmc_regs (
   // copy_req is held until copy_done. The acknowledge of the finished copy is
   // still high in that cycle, so the held request cannot start a second copy.
   assign copy_start = copy_req & ~cfg_req & ~cfg_ack_clk;
-  assign cfg_capture = cfg_req & cfg_ack_clk;
+  assign cfg_capture = cfg_req & ~cfg_holding & cfg_ack_clk;
+
+  // A slave reset changes the staging registers and drops cfg_ack on the same
+  // hclk edge. If that edge is at or before the capture, the synchronizer's
+  // first stage sees the drop two clk edges after the capture at the latest, so
+  // the request stays up while cfg_ack_clk is checked for four cycles. A drop
+  // discards the capture, and the request then waits for the next offer.
+  assign hold_done = cfg_holding & cfg_ack_clk & (hold_count == 2'd3);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       cfg_req <= 1'b0;
+      cfg_holding <= 1'b0;
+      hold_count <= 2'd0;
       copy_done <= 1'b0;
     end else begin
-      cfg_req <= cfg_req ? ~cfg_ack_clk : copy_start;
-      copy_done <= cfg_capture;
+      cfg_req <= cfg_req ? ~hold_done : copy_start;
+      cfg_holding <= cfg_holding ? (cfg_ack_clk & ~hold_done) : cfg_capture;
+      hold_count <= cfg_holding ? hold_count + 2'd1 : 2'd0;
+      copy_done <= hold_done;
     end
   end
 

@@ -117,11 +117,15 @@ module regs_tb;
   end
 
   // The data of each crossing must be stable for an hclk period before the edge
-  // that captures it. Slave resets in the middle of a copy are excluded, because
-  // they are outside the rules and only have to end without a hang.
+  // that captures it. A slave reset that starts while CFG_READY is 1, STATUS.halted
+  // reads 0 and the core is out of reset is outside the rules, so a capture
+  // within 20 ns of one is let through as long as the core discards it.
   longint unsigned last_snapshot_change = 0;
   longint unsigned last_stage_change = 0;
-  longint unsigned last_slave_reset = 0;
+  longint unsigned last_forbidden_reset = 0;
+  logic slave_reset_allowed = 1'b1;
+  logic hresetn_before = 1'b0;
+  bit kept_unstable = 1'b0;
   logic [162:0] snapshot_before = '0;
   logic [63:0] stage_before = '0;
 
@@ -139,10 +143,19 @@ module regs_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (dut.cfg_capture && $time - last_slave_reset > 20000) begin
+    if (copy_done && kept_unstable) begin
+      failed++;
+      if (failed < 20) $display("FAIL at %0t: copy_done for a capture taken while the set changed", $time);
+    end
+    if (dut.cfg_capture) begin
+      kept_unstable = 1'b0;
       if ($time - last_stage_change < 2 * HCLOCK_HALF) begin
-        failed++;
-        if (failed < 20) $display("FAIL at %0t: configuration captured %0d ps after it changed", $time, $time - last_stage_change);
+        if ($time - last_forbidden_reset < 20000) begin
+          kept_unstable = 1'b1;
+        end else begin
+          failed++;
+          if (failed < 20) $display("FAIL at %0t: configuration captured %0d ps after it changed", $time, $time - last_stage_change);
+        end
       end
     end
     #1;
@@ -151,7 +164,11 @@ module regs_tb;
   end
 
   always @(posedge hclk) begin
-    if (!hresetn) last_slave_reset = $time;
+    if (!hresetn) begin
+      if (hresetn_before) slave_reset_allowed = !dut.cfg_ready || dut.status_halted || reset;
+      if (!slave_reset_allowed) last_forbidden_reset = $time;
+    end
+    hresetn_before = hresetn;
     if (dut.stat_capture && hresetn) begin
       if ($time - last_snapshot_change < 2 * HCLOCK_HALF) begin
         failed++;
