@@ -12,9 +12,9 @@ SCANNER_MODELS := tb/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv
 REGS_RTL := rtl/obmc_regs.sv rtl/obmc_sync.sv rtl/obmc_clock_gate.sv
 REGS_MODELS := tb/models/ICGx2_ASAP7_75t_R.sv
 
-.PHONY: unit-front unit-front-lint unit-front-regs unit-front-scanner unit-front-mutants
+.PHONY: unit-front unit-front-lint unit-front-regs unit-front-regs-reset unit-front-scanner unit-front-mutants
 
-unit-front: unit-front-lint unit-front-regs unit-front-scanner
+unit-front: unit-front-lint unit-front-regs unit-front-regs-reset unit-front-scanner
 
 unit-front-lint:
 	$(FRONT_LINT) $(SCANNER_RTL) $(SCANNER_MODELS) --top-module obmc_scanner
@@ -23,6 +23,10 @@ unit-front-lint:
 $(FRONT_BUILD)/regs/regs_tb: $(REGS_RTL) $(REGS_MODELS) $(FRONT_TESTS)/regs_tb.sv
 	mkdir -p $(FRONT_BUILD)/regs
 	$(FRONT_VERILATOR) --top-module regs_tb -Mdir $(FRONT_BUILD)/regs -o regs_tb $^
+
+$(FRONT_BUILD)/regs_reset/regs_reset_tb: $(REGS_RTL) $(REGS_MODELS) $(FRONT_TESTS)/regs_reset_tb.sv
+	mkdir -p $(FRONT_BUILD)/regs_reset
+	$(FRONT_VERILATOR) --top-module regs_reset_tb -Mdir $(FRONT_BUILD)/regs_reset -o regs_reset_tb $^
 
 $(FRONT_BUILD)/scanner/scanner_tb: $(SCANNER_RTL) $(SCANNER_MODELS) $(FRONT_TESTS)/scanner_tb.sv
 	mkdir -p $(FRONT_BUILD)/scanner
@@ -33,6 +37,12 @@ unit-front-regs: $(FRONT_BUILD)/regs/regs_tb
 	timeout $(FRONT_TIMEOUT) $< > $(FRONT_BUILD)/regs.log 2>&1 || { tail -n 20 $(FRONT_BUILD)/regs.log; exit 1; }
 	grep -E 'copies|passed' $(FRONT_BUILD)/regs.log
 	grep -Eq '^[0-9]+ passed, 0 failed$$' $(FRONT_BUILD)/regs.log
+
+# Misses are listed one a line, then a count for each sweep
+unit-front-regs-reset: $(FRONT_BUILD)/regs_reset/regs_reset_tb
+	timeout $(FRONT_TIMEOUT) $< > $(FRONT_BUILD)/regs_reset.log 2>&1 || { grep -E '^(MISS|FAIL)' $(FRONT_BUILD)/regs_reset.log | head -n 40; tail -n 12 $(FRONT_BUILD)/regs_reset.log; exit 1; }
+	grep -E 'trials|passed' $(FRONT_BUILD)/regs_reset.log
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(FRONT_BUILD)/regs_reset.log
 
 unit-front-scanner: $(FRONT_BUILD)/scanner/scanner_tb
 	timeout $(FRONT_TIMEOUT) $< > $(FRONT_BUILD)/scanner.log 2>&1 || { tail -n 20 $(FRONT_BUILD)/scanner.log; exit 1; }
