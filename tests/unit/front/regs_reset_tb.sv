@@ -336,8 +336,11 @@ module regs_reset_tb;
   // Software model
   //--------------------------------------------------------------------------
 
-  // The set that software means for the next frame-start
+  // The set that software means for the next frame-start, whether it has
+  // offered it, and CFG_READY as read before the last slave reset
   int software_set = 0;
+  bit software_offered = 1'b0;
+  bit ready_before_reset = 1'b0;
 
   task automatic write_words(int id, int first, int last);
     for (int w = first; w <= last; w++) ahb_write(12'(4 * word_index[w]), set_word[id][w]);
@@ -361,9 +364,11 @@ module regs_reset_tb;
       make_set(id);
       if (id > newest_set) newest_set = id;
       software_set = id;
+      software_offered = 1'b0;
       write_words(id, 0, SET_WORDS - 1);
       offered[id] = 1'b1;
       ahb_write(ADDRESS_CFG_READY, 32'd1);
+      software_offered = 1'b1;
     end
   endtask
 
@@ -372,12 +377,23 @@ module regs_reset_tb;
     poll(ADDRESS_STATUS, 1'b1, "STATUS.halted never read 1", seen);
   endtask
 
-  // Interface, Resets: a slave reset clears CFG_READY, so the next frame-start
-  // copy waits until software has written the set again.
+  // Interface, Resets: software resets the slave alone only while CFG_READY
+  // reads 0 or STATUS.halted reads 1, and reads CFG_READY first. If it read 1,
+  // the same set is offered again after the reset, and otherwise the set of the
+  // next frame. The reset clears CTRL.halt itself.
+  task automatic read_ready();
+    logic [31:0] value;
+    ahb_read(ADDRESS_CFG_READY, value);
+    ready_before_reset = value[0];
+  endtask
+
   task automatic after_slave_reset();
     bit seen;
-    offer(software_set, seen);
-    ahb_write(ADDRESS_CTRL, 32'd0);
+    if (ready_before_reset || !software_offered) begin
+      offer(software_set, seen);
+    end else begin
+      offer(software_set + 1, seen);
+    end
   endtask
 
   task automatic slave_reset_now();
@@ -507,6 +523,7 @@ module regs_reset_tb;
     offer(frame, seen);
     if (seen) halt_core(seen);
     if (seen) begin
+      read_ready();
       frame_start(phase, clocks < 0 ? edge_number : 0);
       if (clocks < 0) begin
         slave_reset_at_edge(edge_number, sweep);
@@ -519,17 +536,29 @@ module regs_reset_tb;
     end_trial(sweep);
   endtask
 
-  // The frame-start comes first, and software halts the core while the copy may be running
+  // Software halts the core and resets the slave as soon as STATUS.halted reads
+  // 1, while the frame-start comes around the halt and its copy may be running
   task automatic halt_during_copy_trial(string sweep, int phase, int delay);
     bit seen;
     int frame = frame_count + 1;
-    begin_trial(sweep, $sformatf("halt written %0d hclk cycles after the frame-start, phase %0d", delay, phase));
+    begin_trial(sweep, $sformatf("frame-start %0d hclk cycles after the halt write began, phase %0d", delay, phase));
     offer(frame, seen);
-    frame_start(phase);
-    repeat (delay) hclk_step();
-    if (seen) halt_core(seen);
     if (seen) begin
-      slave_reset_now();
+      fork
+        begin
+          halt_core(seen);
+          if (seen) begin
+            read_ready();
+            slave_reset_now();
+          end
+        end
+        begin
+          repeat (delay) hclk_step();
+          frame_start(phase);
+        end
+      join
+    end
+    if (seen) begin
       after_slave_reset();
       later_frames(frame);
     end
@@ -542,7 +571,9 @@ module regs_reset_tb;
     begin_trial(sweep, $sformatf("reset at hclk edge %0d, phase %0d", edge_number, phase));
     make_set(frame);
     software_set = frame;
+    software_offered = 1'b0;
     write_words(frame, 0, SET_WORDS / 2);
+    read_ready();
     frame_start(phase, edge_number);
     slave_reset_at_edge(edge_number, sweep);
     after_slave_reset();
@@ -559,6 +590,7 @@ module regs_reset_tb;
     frame_start(phase);
     if (seen) poll(ADDRESS_CFG_READY, 1'b0, "CFG_READY never read 0 after the copy", seen);
     if (seen) begin
+      ready_before_reset = 1'b0;
       repeat (delay) hclk_step();
       slave_reset_now();
       after_slave_reset();
@@ -570,11 +602,11 @@ module regs_reset_tb;
   // Case B: hresetn falls 40 hclk cycles after the frame-start
   task automatic late_reset_trial(string sweep, int phase, bit halted);
     bit seen = 1'b1;
-    logic [31:0] value;
     int frame = frame_count + 1;
     begin_trial(sweep, $sformatf("%s, phase %0d", halted ? "halted" : "not halted", phase));
     offer(frame, seen);
     if (seen && halted) halt_core(seen);
+    if (seen && halted) read_ready();
     if (seen) begin
       frame_start(phase);
       fork
@@ -587,10 +619,16 @@ module regs_reset_tb;
           #200;
           hresetn <= 1'b1;
         end
-        if (!halted) begin
+        begin
+          logic [31:0] value;
           repeat (30) hclk_step();
           ahb_read(ADDRESS_CFG_READY, value);
-          check(value[0] == 1'b0 && frame_done[frame], "copy done and CFG_READY 0 before the reset");
+          if (halted) begin
+            check(value[0] == ready_before_reset, "CFG_READY changed while STATUS.halted read 1");
+          end else begin
+            ready_before_reset = value[0];
+            check(!ready_before_reset && frame_done[frame], "copy done and CFG_READY 0 before the reset");
+          end
         end
       join
       after_slave_reset();
