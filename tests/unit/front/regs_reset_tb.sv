@@ -13,8 +13,10 @@ module regs_reset_tb;
   localparam int RESET_CYCLES = 2;
 
   localparam int PHASES = 4;
+  localparam int CLOCK_PHASES = 16;
   localparam int SWEEP_CYCLES = 24;
-  localparam int HALT_SWEEP_CYCLES = 16;
+  localparam int HALT_SWEEP_CYCLES = 8;
+  localparam int HALTED_WAIT = 8;
   localparam int TAIL_CYCLES = 8;
   localparam int POLL_LIMIT = 600;
   localparam int COPY_LIMIT = 4000;
@@ -26,7 +28,7 @@ module regs_reset_tb;
   // taken (measured in the top-level bench), so case A, given from the record,
   // is placed that much earlier here.
   localparam int RECORD_TO_REQUEST = 5;
-  localparam int MAX_SETS = 2048;
+  localparam int MAX_SETS = 8192;
   localparam int PRINT_LIMIT = 60;
 
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
@@ -156,6 +158,7 @@ module regs_reset_tb;
   endfunction
 
   function automatic void make_set(int id);
+    if (id >= MAX_SETS) $fatal(1, "more than %0d frames", MAX_SETS - 1);
     if (!set_made[id]) begin
       for (int w = 0; w < SET_WORDS; w++) set_word[id][w] = $urandom & word_mask[w];
       set_made[id] = 1'b1;
@@ -221,14 +224,22 @@ module regs_reset_tb;
     return hash;
   endfunction
 
+  // After a slave reset that the interface does not allow, the core may discard
+  // a capture, so only the one it keeps (the last before copy_done) is judged.
+  bit reset_allowed = 1'b1;
+  string capture_fault = "";
+
   always @(posedge clk) begin
     if (dut.cfg_capture) begin
       captures++;
       last_capture = $time;
-      check($time - last_stage_change >= HCLOCK_PERIOD,
-            $sformatf("capture %0d ps after the staging registers changed", $time - last_stage_change));
+      capture_fault = "";
+      if ($time - last_stage_change < HCLOCK_PERIOD) begin
+        capture_fault = $sformatf("capture %0d ps after the staging registers changed", $time - last_stage_change);
+      end
       #1;
-      check(outputs_set() > 0, $sformatf("a capture took %s", set_name(outputs_set())));
+      if (capture_fault == "" && outputs_set() <= 0) capture_fault = $sformatf("a capture took %s", set_name(outputs_set()));
+      if (reset_allowed) check(capture_fault == "", capture_fault);
     end
   end
 
@@ -236,8 +247,10 @@ module regs_reset_tb;
     #1;
     if (stage_hash() != stage_before) begin
       last_stage_change = $time - 1;
-      check(last_stage_change - last_capture >= CLOCK_PERIOD,
-            $sformatf("staging registers changed %0d ps after a capture", last_stage_change - last_capture));
+      if (last_stage_change - last_capture < CLOCK_PERIOD) begin
+        if (capture_fault == "") capture_fault = $sformatf("staging registers changed %0d ps after a capture", last_stage_change - last_capture);
+        if (reset_allowed) check(1'b0, capture_fault);
+      end
     end
     stage_before = stage_hash();
   end
@@ -249,12 +262,28 @@ module regs_reset_tb;
   int frame_count = 0;
   int copy_frame = 0;
   bit frame_done [MAX_SETS];
-  longint copy_req_time = 0;
+
+  // Interface, Configuration set: no copy runs while STATUS.halted reads 1, so
+  // CFG_READY read then as 1 means that no copy has taken the offer
+  bit offer_taken = 1'b0;
+  bit seen_halted = 1'b0;
+
+  // The slave reset clears CTRL.halt
+  always @(posedge hclk) begin
+    if (!hresetn) seen_halted = 1'b0;
+  end
 
   always @(posedge clk) begin
     if (copy_done && copy_req) begin
-      check(outputs_set() == copy_frame, $sformatf("frame %0d was copied with %s", copy_frame, set_name(outputs_set())));
+      if (reset_allowed) begin
+        check(outputs_set() == copy_frame, $sformatf("frame %0d was copied with %s", copy_frame, set_name(outputs_set())));
+      end else begin
+        check(capture_fault == "", $sformatf("frame %0d kept a capture with a fault: %s", copy_frame, capture_fault));
+        check(outputs_set() > 0, $sformatf("frame %0d was copied with %s", copy_frame, set_name(outputs_set())));
+      end
       frame_done[copy_frame] = 1'b1;
+      offer_taken = 1'b1;
+      check(!seen_halted, $sformatf("frame %0d was copied after STATUS.halted read 1", copy_frame));
     end
     if (copy_done || reset) copy_req <= 1'b0;
   end
@@ -264,27 +293,28 @@ module regs_reset_tb;
   endfunction
 
   // The request is raised 100 ps after a clk edge chosen by phase. With an
-  // edge number, phase is the quarter of the clk period in which that hclk edge
+  // edge number, phase is the sixteenth of the clk period in which that hclk edge
   // after the request falls. Without one, it is the quarter of the hclk period
   // that the request leads the next hclk edge by.
   function automatic int request_phase(longint now, int edge_number);
     int lead = hclk_lead(now + 100);
     if (edge_number == 0) return (lead - 1) / (HCLOCK_PERIOD / PHASES);
-    return ((100 + lead + (edge_number - 1) * HCLOCK_PERIOD) % CLOCK_PERIOD) / (CLOCK_PERIOD / PHASES);
+    return ((100 + lead + (edge_number - 1) * HCLOCK_PERIOD) % CLOCK_PERIOD) * CLOCK_PHASES / CLOCK_PERIOD;
   endfunction
 
   task automatic frame_start(int phase, int edge_number = 0);
-    forever begin
+    int edges = 0;
+    do begin
       @(posedge clk);
-      if (request_phase($time, edge_number) == phase) break;
-    end
+      edges++;
+      if (edges > 4 * HCLOCK_PERIOD) $fatal(1, "no clk edge has phase %0d for hclk edge %0d", phase, edge_number);
+    end while (request_phase($time, edge_number) != phase);
     #100;
     frame_count++;
     copy_frame = frame_count;
     make_set(frame_count);
     if (frame_count > newest_set) newest_set = frame_count;
     copy_req <= 1'b1;
-    copy_req_time = $time;
   endtask
 
   task automatic wait_frame(int frame, output bit done);
@@ -368,25 +398,53 @@ module regs_reset_tb;
       write_words(id, 0, SET_WORDS - 1);
       offered[id] = 1'b1;
       ahb_write(ADDRESS_CFG_READY, 32'd1);
+      offer_taken = 1'b0;
       software_offered = 1'b1;
     end
   endtask
 
-  task automatic halt_core(output bit seen);
-    ahb_write(ADDRESS_CTRL, 32'd1);
-    poll(ADDRESS_STATUS, 1'b1, "STATUS.halted never read 1", seen);
-  endtask
-
-  // Interface, Resets: software resets the slave alone only while CFG_READY
-  // reads 0 or STATUS.halted reads 1, and reads CFG_READY first. If it read 1,
-  // the same set is offered again after the reset, and otherwise the set of the
-  // next frame. The reset clears CTRL.halt itself.
   task automatic read_ready();
     logic [31:0] value;
     ahb_read(ADDRESS_CFG_READY, value);
     ready_before_reset = value[0];
   endtask
 
+  // STATUS and CFG_READY are read in turn, one transfer every cycle, so
+  // CFG_READY is taken in the cycle after STATUS.halted first reads 1
+  task automatic halt_core(output bit seen);
+    logic [31:0] status;
+    int reads = 0;
+    ahb_write(ADDRESS_CTRL, 32'd1);
+    hclk_step();
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= 1'b0;
+    ahb_haddr <= ADDRESS_STATUS;
+    do begin
+      hclk_step();
+      ahb_haddr <= ADDRESS_CFG_READY;
+      #1;
+      status = ahb_hrdata;
+      hclk_step();
+      ahb_haddr <= ADDRESS_STATUS;
+      #1;
+      ready_before_reset = ahb_hrdata[0];
+      reads++;
+    end while (!status[0] && reads < POLL_LIMIT);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    seen = status[0];
+    check(seen, $sformatf("STATUS.halted never read 1 after %0d reads", POLL_LIMIT));
+    if (seen) begin
+      seen_halted = 1'b1;
+      check(!(ready_before_reset && offer_taken), "CFG_READY read 1 while halted, but a copy had taken the offer");
+    end
+  endtask
+
+  // Interface, Resets: software resets the slave alone only while CFG_READY
+  // reads 0 or STATUS.halted reads 1, and reads CFG_READY first. If it read 1,
+  // the same set is offered again after the reset, and otherwise the set of the
+  // next frame. The reset clears CTRL.halt itself.
   task automatic after_slave_reset();
     bit seen;
     if (ready_before_reset || !software_offered) begin
@@ -409,11 +467,11 @@ module regs_reset_tb;
   // Slave reset timing and its coverage of clk phases
   //--------------------------------------------------------------------------
 
-  longint reset_edge = 0;
-  bit phase_seen [string][PHASES];
+  bit phase_seen [string][CLOCK_PHASES];
 
   // hresetn is first sampled low at the given rising hclk edge from now, counting the next one as 1
   task automatic slave_reset_at_edge(int edge_number, string sweep);
+    longint reset_edge;
     if (edge_number > 1) begin
       repeat (edge_number - 1) @(posedge hclk);
       #200;
@@ -423,7 +481,7 @@ module regs_reset_tb;
     hresetn <= 1'b0;
     @(posedge hclk);
     reset_edge = $time;
-    phase_seen[$sformatf("%s %0d", sweep, edge_number)][int'((reset_edge - CLOCK_HALF) % CLOCK_PERIOD) / (CLOCK_PERIOD / PHASES)] = 1'b1;
+    phase_seen[$sformatf("%s %0d", sweep, edge_number)][int'((reset_edge - CLOCK_HALF) % CLOCK_PERIOD) * CLOCK_PHASES / CLOCK_PERIOD] = 1'b1;
     repeat (RESET_CYCLES - 1) @(posedge hclk);
     #200;
     hresetn <= 1'b1;
@@ -434,9 +492,7 @@ module regs_reset_tb;
     repeat (cycles) @(posedge clk);
     #100;
     hresetn <= 1'b0;
-    @(posedge hclk);
-    reset_edge = $time;
-    repeat (RESET_CYCLES - 1) @(posedge hclk);
+    repeat (RESET_CYCLES) @(posedge hclk);
     #200;
     hresetn <= 1'b1;
   endtask
@@ -523,7 +579,6 @@ module regs_reset_tb;
     offer(frame, seen);
     if (seen) halt_core(seen);
     if (seen) begin
-      read_ready();
       frame_start(phase, clocks < 0 ? edge_number : 0);
       if (clocks < 0) begin
         slave_reset_at_edge(edge_number, sweep);
@@ -536,24 +591,48 @@ module regs_reset_tb;
     end_trial(sweep);
   endtask
 
-  // Software halts the core and resets the slave as soon as STATUS.halted reads
-  // 1, while the frame-start comes around the halt and its copy may be running
-  task automatic halt_during_copy_trial(string sweep, int phase, int delay);
+  // Software halts the core, reads CFG_READY once STATUS.halted reads 1, and
+  // resets the slave at once or some cycles later, while the frame-start comes
+  // around the halt and its copy may be running. A negative delay puts the
+  // frame-start first. With fills_cycles, the core's fills are busy until that
+  // many hclk cycles after the frame-start, which places STATUS.halted anywhere
+  // in the copy.
+  task automatic halt_during_copy_trial(string sweep, int phase, int delay, int wait_cycles, int fills_cycles = 0);
     bit seen;
     int frame = frame_count + 1;
-    begin_trial(sweep, $sformatf("frame-start %0d hclk cycles after the halt write began, phase %0d", delay, phase));
+    begin_trial(sweep, $sformatf("frame-start %0d hclk cycles after the halt write began, reset %0d cycles after the CFG_READY read, %0sphase %0d",
+                                 delay, wait_cycles, fills_cycles > 0 ? $sformatf("fills busy for %0d cycles, ", fills_cycles) : "", phase));
     offer(frame, seen);
+    if (seen && fills_cycles > 0) begin
+      fills_idle <= 1'b0;
+      fork
+        begin
+          wait (copy_req);
+          repeat (fills_cycles) hclk_step();
+          fills_idle <= 1'b1;
+        end
+      join_none
+    end
     if (seen) begin
       fork
         begin
+          if (delay < 0) begin
+            wait (copy_req);
+            repeat (-delay) hclk_step();
+          end
           halt_core(seen);
           if (seen) begin
-            read_ready();
+            if (wait_cycles > 0) begin
+              logic [31:0] value;
+              repeat (wait_cycles) hclk_step();
+              ahb_read(ADDRESS_CFG_READY, value);
+              check(value[0] == ready_before_reset, "CFG_READY changed while STATUS.halted read 1");
+            end
             slave_reset_now();
           end
         end
         begin
-          repeat (delay) hclk_step();
+          if (delay > 0) repeat (delay) hclk_step();
           frame_start(phase);
         end
       join
@@ -581,6 +660,27 @@ module regs_reset_tb;
     end_trial(sweep);
   endtask
 
+  // A reset that the interface does not allow: CFG_READY is 1 and the core runs.
+  // Software cannot tell whether the copy took its offer and offers the same set
+  // again, so a frame may take the set of the frame before, but never reset
+  // values, a mixture or a discarded capture, and no copy may hang.
+  task automatic forbidden_trial(string sweep, int phase, int edge_number);
+    bit seen;
+    int frame = frame_count + 1;
+    begin_trial(sweep, $sformatf("reset at hclk edge %0d, phase %0d", edge_number, phase));
+    offer(frame, seen);
+    if (seen) begin
+      reset_allowed = 1'b0;
+      ready_before_reset = 1'b1;
+      frame_start(phase, edge_number);
+      slave_reset_at_edge(edge_number, sweep);
+      after_slave_reset();
+      later_frames(frame);
+    end
+    end_trial(sweep);
+    reset_allowed = 1'b1;
+  endtask
+
   // The copy finishes, software reads CFG_READY as 0, and resets the slave some cycles later
   task automatic finished_trial(string sweep, int phase, int delay);
     bit seen;
@@ -606,13 +706,11 @@ module regs_reset_tb;
     begin_trial(sweep, $sformatf("%s, phase %0d", halted ? "halted" : "not halted", phase));
     offer(frame, seen);
     if (seen && halted) halt_core(seen);
-    if (seen && halted) read_ready();
     if (seen) begin
       frame_start(phase);
       fork
         begin
-          @(posedge hclk);
-          repeat (39) @(posedge hclk);
+          repeat (40) @(posedge hclk);
           #200;
           hresetn <= 1'b0;
           repeat (RESET_CYCLES) @(posedge hclk);
@@ -659,19 +757,32 @@ module regs_reset_tb;
     end_trial("bring-up");
 
     for (int edge_number = 1; edge_number <= SWEEP_CYCLES; edge_number++) begin
-      for (int phase = 0; phase < PHASES; phase++) halted_trial("halted before the frame-start", phase, edge_number, -1);
+      for (int phase = 0; phase < CLOCK_PHASES; phase++) halted_trial("halted before the frame-start", phase, edge_number, -1);
     end
 
-    for (int delay = 0; delay < HALT_SWEEP_CYCLES; delay++) begin
-      for (int phase = 0; phase < 2; phase++) halt_during_copy_trial("halted during the copy", phase, delay);
+    for (int delay = -HALT_SWEEP_CYCLES; delay < HALT_SWEEP_CYCLES; delay++) begin
+      for (int phase = 0; phase < PHASES; phase++) begin
+        halt_during_copy_trial("halted during the copy", phase, delay, 0);
+        halt_during_copy_trial("halted during the copy", phase, delay, HALTED_WAIT);
+      end
+    end
+
+    for (int delay = -6; delay <= -2; delay++) begin
+      for (int fills_cycles = 4; fills_cycles <= 12; fills_cycles += 2) begin
+        for (int phase = 0; phase < 2; phase++) halt_during_copy_trial("halted during the copy, fills busy", phase, delay, 0, fills_cycles);
+      end
     end
 
     for (int edge_number = 1; edge_number <= SWEEP_CYCLES; edge_number++) begin
-      for (int phase = 0; phase < PHASES; phase++) pending_trial("not halted, set not yet offered", phase, edge_number);
+      for (int phase = 0; phase < CLOCK_PHASES; phase++) pending_trial("not halted, set not yet offered", phase, edge_number);
     end
 
     for (int delay = 0; delay < TAIL_CYCLES; delay++) begin
       for (int phase = 0; phase < PHASES; phase++) finished_trial("not halted, copy finished", phase, delay);
+    end
+
+    for (int edge_number = 1; edge_number <= SWEEP_CYCLES; edge_number++) begin
+      for (int phase = 0; phase < CLOCK_PHASES; phase++) forbidden_trial("not halted, CFG_READY 1, not allowed", phase, edge_number);
     end
 
     for (int clocks = 11; clocks <= 16; clocks++) begin
@@ -683,20 +794,20 @@ module regs_reset_tb;
       late_reset_trial("case B", phase, 1'b0);
     end
 
-    // Each swept hclk edge must have met every quarter of the clk period
+    // Each swept hclk edge must have met every sixteenth of the clk period
     trial_name = "stimulus";
     printed = 0;
     begin
       int fewest;
       int count;
-      fewest = PHASES;
+      fewest = CLOCK_PHASES;
       foreach (phase_seen[key]) begin
         count = 0;
-        for (int phase = 0; phase < PHASES; phase++) count += phase_seen[key][phase];
-        check(count == PHASES, $sformatf("%s: slave reset met %0d clk phases", key, count));
+        for (int phase = 0; phase < CLOCK_PHASES; phase++) count += phase_seen[key][phase];
+        check(count == CLOCK_PHASES, $sformatf("%s: slave reset met %0d clk phases", key, count));
         if (count < fewest) fewest = count;
       end
-      $display("%0d swept hclk edges, each met in at least %0d of %0d quarters of the clk period", phase_seen.num(), fewest, PHASES);
+      $display("%0d swept hclk edges, each met in at least %0d of %0d sixteenths of the clk period", phase_seen.num(), fewest, CLOCK_PHASES);
     end
 
     foreach (sweep_trials[sweep]) begin
