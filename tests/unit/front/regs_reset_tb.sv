@@ -228,6 +228,9 @@ module regs_reset_tb;
   // a capture, so only the one it keeps (the last before copy_done) is judged.
   bit reset_allowed = 1'b1;
   string capture_fault = "";
+  int reset_captures = 0;
+  int stale_frames = 0;
+  int open_copies = 0;
 
   always @(posedge clk) begin
     if (dut.cfg_capture) begin
@@ -238,6 +241,7 @@ module regs_reset_tb;
         capture_fault = $sformatf("capture %0d ps after the staging registers changed", $time - last_stage_change);
       end
       #1;
+      if (reset_allowed && outputs_set() == 0) reset_captures++;
       if (capture_fault == "" && outputs_set() <= 0) capture_fault = $sformatf("a capture took %s", set_name(outputs_set()));
       if (reset_allowed) check(capture_fault == "", capture_fault);
     end
@@ -275,6 +279,7 @@ module regs_reset_tb;
 
   always @(posedge clk) begin
     if (copy_done && copy_req) begin
+      if (reset_allowed && outputs_set() > 0 && outputs_set() < copy_frame) stale_frames++;
       if (reset_allowed) begin
         check(outputs_set() == copy_frame, $sformatf("frame %0d was copied with %s", copy_frame, set_name(outputs_set())));
       end else begin
@@ -324,6 +329,7 @@ module regs_reset_tb;
       waited++;
     end
     done = frame_done[frame];
+    if (!done) open_copies++;
     check(done, $sformatf("copy of frame %0d still open after %0d clk cycles", frame, COPY_LIMIT));
   endtask
 
@@ -814,6 +820,8 @@ module regs_reset_tb;
       $display("%s: %0d trials, %0d missed", sweep, sweep_trials[sweep], sweep_misses[sweep]);
     end
     $display("%0d trials, %0d missed, %0d recoveries, %0d captures, %0d frames", trials, misses, recoveries, captures, frame_count);
+    $display("Around allowed resets, %0d captures took the reset values and %0d frames an earlier frame's set. %0d copies stayed open.",
+             reset_captures, stale_frames, open_copies);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "register slave reset test failed");

@@ -41,7 +41,7 @@ unit-front-regs: $(FRONT_BUILD)/regs/regs_tb
 # Misses are listed one a line, then a count for each sweep
 unit-front-regs-reset: $(FRONT_BUILD)/regs_reset/regs_reset_tb
 	timeout $(FRONT_TIMEOUT) $< > $(FRONT_BUILD)/regs_reset.log 2>&1 || { grep -E '^(MISS|FAIL)' $(FRONT_BUILD)/regs_reset.log | head -n 40; tail -n 12 $(FRONT_BUILD)/regs_reset.log; exit 1; }
-	grep -E 'trials|passed' $(FRONT_BUILD)/regs_reset.log
+	grep -E 'trials|captures|passed' $(FRONT_BUILD)/regs_reset.log
 	grep -Eq '^[0-9]+ passed, 0 failed$$' $(FRONT_BUILD)/regs_reset.log
 
 unit-front-scanner: $(FRONT_BUILD)/scanner/scanner_tb
