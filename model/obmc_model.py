@@ -265,16 +265,23 @@ class Frame:
         self.memory = memory
         self.rows = {}
 
-    def reference_row(self, ref, plane, y):
+    def reference_row(self, ref, plane, y, first, last):
+        """Row y of a reference plane, with samples first to last read from memory.
+
+        Only the samples that windows use are read, because a reference can be
+        16,384 samples wide and a case stores only the lines its windows reach.
+        """
+        reference = self.config.refs[ref]
         key = (ref, plane, y)
         row = self.rows.get(key)
         if row is None:
-            reference = self.config.refs[ref]
             sub = 1 if plane else 0
-            last_x = ((reference.width + sub) >> sub) - 1
-            start = reference.bases[plane] + y * reference.strides[1 if plane else 0]
-            row = [self.memory.sample(start + 2 * x) for x in range(last_x + 1)]
+            row = [None] * ((reference.width + sub) >> sub)
             self.rows[key] = row
+        start = reference.bases[plane] + y * reference.strides[1 if plane else 0]
+        for x in range(first, last + 1):
+            if row[x] is None:
+                row[x] = self.memory.sample(start + 2 * x)
         return row
 
 
@@ -349,8 +356,9 @@ def block_inter_prediction(reference_row, last_x, last_y, start_x, start_y,
 
     intermediate = []
     first_row = (start_y >> SCALE_SUBPEL_BITS) - 3
+    first_column, last_column = columns[0][1][0], columns[-1][1][7]
     for r in range(intermediate_height):
-        samples = reference_row(clip3(0, last_y, first_row + r))
+        samples = reference_row(clip3(0, last_y, first_row + r), first_column, last_column)
         intermediate.append([
             round2(sum(taps[t] * samples[xs[t]] for t in range(8)), INTER_ROUND0)
             for taps, xs in columns])
@@ -474,7 +482,7 @@ class ObmcModel:
         last_x = ((reference.width + sub) >> sub) - 1
         last_y = ((reference.height + sub) >> sub) - 1
         prediction, rows = block_inter_prediction(
-            lambda row: frame.reference_row(neighbor.ref, plane, row),
+            lambda row, first, last: frame.reference_row(neighbor.ref, plane, row, first, last),
             last_x, last_y, start_x, start_y, step_x, step_y,
             width, height, neighbor.filter_x, neighbor.filter_y)
         self.jobs.append(Job(

@@ -101,7 +101,7 @@ def predict(width, height, planes, plane, x, y, mv_row, mv_col, pred_w, pred_h,
     last_x = ((width + sub) >> sub) - 1
     last_y = ((height + sub) >> sub) - 1
     prediction, _ = om.block_inter_prediction(
-        lambda row: planes[plane][row], last_x, last_y, start_x, start_y, step_x, step_y,
+        lambda row, first, last: planes[plane][row], last_x, last_y, start_x, start_y, step_x, step_y,
         pred_w, pred_h, filter_x, filter_y)
     return prediction
 
@@ -258,6 +258,40 @@ def scaling_steps_and_start():
     # xScale = (200 * 16384 + 64) // 128 = 25600, origX = 80 - 3 + 8 = 85,
     # baseX = 85 * 25600 - 131072 = 2044928, startX = 7988 + 32
     expect((start_x, step_x) == (8020, 1600), "uneven ratio gives %d %d" % (start_x, step_x))
+
+
+@test
+def references_past_8192():
+    # A 16,384 x 16,384 reference against an 8,192 x 8,192 frame. The left
+    # pass of a 16x16 block at (4096, 4096) starts half a sample past 8192 in
+    # both directions, so its taps reach from 8189 to 8210 across and from
+    # 8189 to 8226 down. On a ramp that rises by one a sample each way, every
+    # output is 385 + 2c + 2r, which a position that wraps at 8192 cannot give.
+    start_x, start_y, step_x, step_y = om.scale_motion_vector(
+        0, 4096, 4096, 0, 0, 16384, 16384, 8192, 8192)
+    expect((start_x >> 10, start_x & 1023, step_x) == (8192, 544, 2048), "startX %d, stepX %d" % (start_x, step_x))
+    expect((start_y >> 10, start_y & 1023, step_y) == (8192, 544, 2048), "startY %d, stepY %d" % (start_y, step_y))
+    fetched = []
+
+    def ramp_row(row, first, last):
+        fetched.append((row, first, last))
+        return {x: row + x - 16000 for x in range(first, last + 1)}
+
+    prediction, rows = om.block_inter_prediction(ramp_row, 16383, 16383, start_x, start_y, step_x, step_y,
+                                                 8, 16, om.FILTER_REGULAR, om.FILTER_REGULAR)
+    expect(rows == 38, "%d intermediate rows" % rows)
+    expect(fetched[0] == (8189, 8189, 8210) and fetched[-1][0] == 8226, "fetched %s" % (fetched[:1] + fetched[-1:]))
+    for r in range(16):
+        for c in range(8):
+            expect(prediction[r][c] == 385 + 2 * c + 2 * r,
+                   "sample (%d, %d) is %d" % (r, c, prediction[r][c]))
+
+    # The above pass of a 16x16 block at x = 8176 runs past the last column
+    start_x, _, _, _ = om.scale_motion_vector(0, 8176, 0, 0, 0, 16384, 64, 8192, 64)
+    fetched.clear()
+    om.block_inter_prediction(ramp_row, 16383, 63, start_x, 544, 2048, 1024, 16, 8,
+                              om.FILTER_REGULAR, om.FILTER_REGULAR)
+    expect(fetched[0][1:] == (16349, 16383), "clamped columns %d to %d" % fetched[0][1:])
 
 
 # Neighbor walk and blending through the ports
