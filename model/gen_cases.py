@@ -289,6 +289,9 @@ class Image:
         self.bases = None
         self.strides = None
 
+    def words(self):
+        return MemoryMap.words(self)
+
     @staticmethod
     def plane(rng, width, height, dirty):
         # Whole 32-sample lines are stored. Samples past the width are never
@@ -336,6 +339,75 @@ class MemoryMap:
                     for s in range(8):
                         data |= row[8 * k + s] << (16 * s)
                     yield (start + 16 * k) & om.ADDRESS_MASK, data
+
+
+class SparseImage:
+    """A reference of which only the 32-sample lines that windows reach are stored."""
+
+    def __init__(self, seed, width, height, bases, strides, dirty):
+        self.seed = seed
+        self.width = width
+        self.height = height
+        self.bases = bases
+        self.strides = strides
+        self.dirty = dirty
+        self.kept = set()
+
+    def plane_size(self, plane):
+        if plane == 0:
+            return self.width, self.height
+        return (self.width + 1) >> 1, (self.height + 1) >> 1
+
+    def line_words(self, plane, row, column):
+        # Every line draws from a seed of its own, so its samples do not
+        # depend on which other lines the case keeps.
+        rng = random.Random("%s/%d/%d/%d" % (self.seed, plane, row, column))
+        width = self.plane_size(plane)[0]
+        samples = []
+        for x in range(32 * column, 32 * column + 32):
+            if x >= width:
+                samples.append(rng.randrange(1 << 16))
+            elif self.dirty:
+                samples.append(rng.randrange(1024) | (rng.randrange(64) << 10))
+            else:
+                samples.append(rng.randrange(1024))
+        start = self.bases[plane] + row * self.strides[1 if plane else 0] + 64 * column
+        for k in range(4):
+            data = 0
+            for s in range(8):
+                data |= samples[8 * k + s] << (16 * s)
+            yield (start + 16 * k) & om.ADDRESS_MASK, data
+
+    def locate(self, address):
+        """Plane, row and line column of the line that holds a byte address, or None."""
+        for plane in range(3):
+            width, height = self.plane_size(plane)
+            row, rest = divmod((address - self.bases[plane]) & om.ADDRESS_MASK, self.strides[1 if plane else 0])
+            if row < height and rest < 64 * -(-width // 32):
+                return plane, row, rest // 64
+        return None
+
+    def words(self):
+        for line in sorted(self.kept):
+            yield from self.line_words(*line)
+
+
+class DrawnMemory(om.Memory):
+    """Memory that draws a line of a sparse image when the model first reads it."""
+
+    def __init__(self, images):
+        super().__init__()
+        self.images = images
+
+    def sample(self, address):
+        if (address & om.ADDRESS_MASK & ~15) not in self.words:
+            for image in self.images:
+                place = image.locate(address & om.ADDRESS_MASK)
+                if place is not None:
+                    for word_address, data in image.line_words(*place):
+                        self.write(word_address, data)
+                    break
+        return super().sample(address)
 
 
 def config_writes(refs, axi_attr=0x002):
@@ -415,19 +487,20 @@ class CaseBuilder:
             self.predictions += prediction_beats(self.rng, word >> 59, self.dirty)
             self.blocks.append(block)
 
-    def run(self):
+    def run(self, memory=None):
         registers = om.RegisterFile()
         config_sets = []
         for writes in self.sets:
             for address, data in writes:
                 registers.write(address, data)
             config_sets.append(registers.snapshot())
-        memory = om.Memory()
-        for image in self.images:
-            for address, data in MemoryMap.words(image):
-                if address in memory.words:
-                    raise ValueError("reference images overlap at %010x" % address)
-                memory.write(address, data)
+        if memory is None:
+            memory = om.Memory()
+            for image in self.images:
+                for address, data in image.words():
+                    if address in memory.words:
+                        raise ValueError("reference images overlap at %010x" % address)
+                    memory.write(address, data)
         self.result = om.run(config_sets, memory, self.records, self.commands, self.predictions)
         return self.result
 
@@ -443,7 +516,7 @@ class CaseBuilder:
                     out.write("W %03x %08x\n" % (address, data))
                 out.write("G\n")
             for image in self.images:
-                for address, data in MemoryMap.words(image):
+                for address, data in image.words():
                     out.write("M %010x %032x\n" % (address, data))
             for word in self.records:
                 out.write("I %016x\n" % word)
@@ -1041,10 +1114,132 @@ def case_thrash():
     return builder
 
 
+def square_partition(targets):
+    """Splits down to the square blocks in targets, {(row, col): size}, and codes all else whole."""
+    def forced(row, col, size):
+        if targets.get((row, col)) == size:
+            return NONE
+        span = om.NUM_4X4_WIDE[size]
+        inside = any(row <= r < row + span and col <= c < col + span for r, c in targets)
+        return SPLIT if inside else NONE
+    return forced
+
+
+def obmc_targets(blocks, large, neighbors):
+    """Partition targets: 16x16 OBMC blocks with 16x16 blocks above and on the left, one 32x32
+    OBMC block, and its neighbors as given."""
+    targets = dict(neighbors)
+    for row, col in blocks:
+        targets[(row, col)] = 6
+        if (row, col) != large:
+            if row:
+                targets.setdefault((row - 4, col), 6)
+            targets.setdefault((row, col - 4), 6)
+    targets[large] = 9
+    return targets
+
+
+def still_neighbor(block):
+    block.mv_row = block.mv_col = 0
+    block.filter_x = block.filter_y = om.FILTER_REGULAR
+
+
+def large_reference_frame(builder, plan, image, blocks):
+    """Adds a frame with the given OBMC blocks and keeps only the reference lines that
+    their windows reach."""
+    plan.refs = {ref: image for ref in range(1, 8)}
+    for row, col in blocks:
+        plan.grid[(row, col)].obmc = True
+    builder.add_frame(plan, reserved_kinds=1)
+
+    # First run on lines drawn as they are read, then again on the lines kept,
+    # so a read outside the windows stops the generator.
+    builder.run(DrawnMemory([image]))
+    for job in builder.result.model.jobs:
+        for _, plane, row, column in job_lines(job):
+            image.kept.add((plane, row, column))
+    builder.result = None
+    builder.run()
+
+
+def reaches(builder, axis, last):
+    """Luma windows along one axis: below 8192, across it, wholly past it, past the last sample."""
+    found = set()
+    for job in builder.result.model.jobs:
+        if job.plane:
+            continue
+        x_first, x_last, y_first, y_last = window(job)
+        first, end = (x_first, x_last) if axis == "x" else (y_first, y_last)
+        if end < 8192:
+            found.add("below")
+        elif first < 8192:
+            found.add("across")
+        else:
+            found.add("past")
+        if end > last:
+            found.add("edge")
+    return found
+
+
+def case_wide():
+    builder = CaseBuilder("wide", "A 16384x128 reference against an 8192x64 frame, windows across "
+                          "reference column 8192.", 110, dirty=True)
+    rng = builder.rng
+    image = SparseImage("wide", 16384, 128, (0x1000000000, 0x2000000000, 0x3000000000), (32768, 16384), True)
+
+    # A control block in the first tile reads below column 8192. Around
+    # x = 4096 a 16x16 block and a 32x32 block read from column 8189 on, and
+    # the neighbors of the block at x = 4064 move 24 to 31 samples right, so
+    # both its windows run across 8192. Blocks at x = 6000 and x = 8176 read
+    # near column 12000 and across the last column, 16383.
+    blocks = [(4, 600), (4, 1016), (0, 1024), (8, 1024), (4, 1500), (4, 2044)]
+    targets = obmc_targets(blocks, (8, 1024), {(4, 1024): 6, (4, 1028): 6, (8, 1020): 6, (12, 1020): 6})
+    plan = FramePlan(8192, 64, 12, tile_cols=(0, 640, 1600))
+    plan.build(rng, Policy(forced=square_partition(targets)))
+    assign_modes(rng, plan, [1], 64, intra=0)
+    for row, col, low in ((0, 1016, 24), (4, 1012, 24), (0, 2044, 8), (4, 2040, 8)):
+        plan.grid[(row, col)].mv_col = 8 * rng.randrange(low, low + 8) + rng.randrange(8)
+    still_neighbor(plan.grid[(0, 1020)])
+    large_reference_frame(builder, plan, image, blocks)
+
+    found = reaches(builder, "x", 16383)
+    if found != {"below", "across", "past", "edge"}:
+        raise SystemExit("wide: luma windows only %s" % sorted(found))
+    builder.write()
+    summary(builder)
+    return builder
+
+
+def case_tall():
+    builder = CaseBuilder("tall", "A 128x16384 reference against a 64x8192 frame, windows across "
+                          "reference row 8192.", 111, dirty=True)
+    rng = builder.rng
+    image = SparseImage("tall", 128, 16384, (0x4000000000, 0x4800000000, 0x4C00000000), (256, 128), True)
+
+    # The same arrangement turned on its side, the 16x16 blocks at x = 16
+    # and the 32x32 block at x = 32
+    blocks = [(300, 4), (1016, 4), (1024, 4), (1032, 8), (1500, 4), (2044, 4)]
+    targets = obmc_targets(blocks, (1032, 8), {(1024, 8): 9, (1032, 0): 9})
+    plan = FramePlan(64, 8192, 12)
+    plan.build(rng, Policy(forced=square_partition(targets)))
+    assign_modes(rng, plan, [1], 64, intra=0)
+    for row, col, low in ((1012, 4, 24), (1016, 0, 24), (2040, 4, 8), (2044, 0, 8)):
+        plan.grid[(row, col)].mv_row = 8 * rng.randrange(low, low + 8) + rng.randrange(8)
+    still_neighbor(plan.grid[(1020, 4)])
+    large_reference_frame(builder, plan, image, blocks)
+
+    found = reaches(builder, "y", 16383)
+    if found != {"below", "across", "past", "edge"}:
+        raise SystemExit("tall: luma windows only %s" % sorted(found))
+    builder.write()
+    summary(builder)
+    return builder
+
+
 def main():
     os.makedirs(CASE_DIR, exist_ok=True)
     for case in (case_smoke, case_workload, case_sizes, case_edges, case_tiles, case_scaled, case_upscaled,
-                 case_mismatch, case_thrash):
+                 case_mismatch, case_thrash, case_wide, case_tall):
         case()
 
 
