@@ -1618,6 +1618,13 @@ reference frames. These are its runs, with the results at commit a00c36b:
 A failing run prints ``BENCH FAIL`` but ends the simulation with exit status
 0, so only the text of the log tells a failure.
 
+The sign-off bench takes at most twelve runs, so two more cases run beside
+it. ``wide`` and ``tall`` pair frames of 8,192 samples with references of
+16,384 samples across and down, at a step of 2048. Their windows lie below,
+across and wholly past reference column (or row) 8,192, and run past the last
+one, 16,383. ``make bench-large-reference`` runs both at ``LANES`` = 2, 4 and 8,
+and ``make pipeline-check`` runs them again with its checker.
+
 Each unit has its own test:
 
 .. list-table::

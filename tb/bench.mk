@@ -24,20 +24,22 @@ BENCH_RUNS := \
 	test=reset_sweep,seed=11 \
 	test=registers,seed=12
 
-# A run passes when its last line before the simulator's own report is BENCH PASS
-BENCH_RUN = mkdir -p $(BENCH_DIR)/logs; rm -f $(BENCH_DIR)/failed; \
+# A run passes when its last line before the simulator's own report is BENCH PASS.
+# $(1) bench, $(2) runs, $(3) log folder if not the usual one
+BENCH_LOGS = $(or $(3),$(BENCH_DIR)/logs)
+BENCH_RUN = mkdir -p $(BENCH_LOGS); rm -f $(BENCH_LOGS)/failed; \
 	for run in $(2); do \
-	  log=$(BENCH_DIR)/logs/$$(echo $$run | sed 's/test=//; s/,/./g').log; \
+	  log=$(BENCH_LOGS)/$$(echo $$run | sed 's/test=//; s|case_file=[^,]*/||; s/,/./g').log; \
 	  $(1) $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  verdict=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^\s*$$' $$log | tail -n 1); \
 	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
 	    echo "PASS $$run $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	  else \
-	    echo "FAIL $$run: $$(grep -h -m 1 'BENCH FAIL' $$log || echo "$$verdict")"; touch $(BENCH_DIR)/failed; \
+	    echo "FAIL $$run: $$(grep -h -m 1 'BENCH FAIL' $$log || echo "$$verdict")"; touch $(BENCH_LOGS)/failed; \
 	  fi; \
-	done; test ! -f $(BENCH_DIR)/failed
+	done; test ! -f $(BENCH_LOGS)/failed
 
-.PHONY: bench bench-build bench-lanes bench-selftest
+.PHONY: bench bench-build bench-lanes bench-large-reference bench-selftest
 .PRECIOUS: $(BENCH_DIR)/lanes%/obmc_tb.sv
 
 $(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
@@ -63,6 +65,19 @@ $(BENCH_DIR)/lanes%/obj/bench: $(BENCH_DIR)/lanes%/obmc_tb.sv $(BENCH_RTL) $(BEN
 bench-lanes: $(BENCH_DIR)/lanes2/obj/bench $(BENCH_DIR)/lanes8/obj/bench
 	@$(call BENCH_RUN,$(BENCH_DIR)/lanes2/obj/bench,test=smoke$(comma)seed=21)
 	@$(call BENCH_RUN,$(BENCH_DIR)/lanes8/obj/bench,test=smoke$(comma)seed=22)
+
+# References of 16,384 samples against frames of 8,192, across and down, at LANES = 2, 4 and 8. The
+# bench loads a case file under the name of any case test. These runs stay out of BENCH_RUNS, which
+# holds the sign-off's twelve runs, the most it takes.
+LARGE_REFERENCE_RUNS := test=scaled,seed=31,case_file=tests/cases/wide.case \
+	test=scaled,seed=32,case_file=tests/cases/tall.case
+
+bench-large-reference: $(BENCH_DIR)/lanes2/obj/bench $(BENCH_DIR)/obj/bench $(BENCH_DIR)/lanes8/obj/bench
+	@status=0; for lanes in 2 4 8; do \
+	  bench=$(BENCH_DIR)/lanes$$lanes/obj/bench; [ $$lanes -ne 4 ] || bench=$(BENCH_DIR)/obj/bench; \
+	  echo "LANES = $$lanes"; \
+	  ( $(call BENCH_RUN,$$bench,$(LARGE_REFERENCE_RUNS),$(BENCH_DIR)/large_reference/lanes$$lanes) ) || status=1; \
+	done; test $$status -eq 0
 
 # One expected output line flipped: the bench must stop with BENCH FAIL at that beat
 bench-selftest: $(BENCH_DIR)/obj/bench

@@ -10,14 +10,16 @@ PIPE_FAULTS := tests/cases/pipeline_faults.py
 PIPE_TIMEOUT := 300
 
 # Short runs at each LANES value. The scaled case has windows that advance by 0 to 2 rows, and the
-# upscaled case up to fifteen refresh steps in a row.
-PIPE_RUNS := test=smoke,seed=7 test=scaled,seed=5 test=upscaled,seed=13
+# upscaled case up to fifteen refresh steps in a row. The wide and tall cases look up lines from
+# reference column and row 8192 to 16383.
+PIPE_RUNS := test=smoke,seed=7 test=scaled,seed=5 test=upscaled,seed=13 \
+	test=scaled,seed=31,case_file=tests/cases/wide.case test=scaled,seed=32,case_file=tests/cases/tall.case
 
 # A run passes on the bench's verdict, and only if the checker printed its figures.
 # $(1) bench, $(2) runs, $(3) log folder, $(4) label
 PIPE_RUN = mkdir -p $(3); rm -f $(3)/failed; \
 	for run in $(2); do \
-	  log=$(3)/$$(echo $$run | sed 's/test=//; s/,/./g').log; \
+	  log=$(3)/$$(echo $$run | sed 's/test=//; s|case_file=[^,]*/||; s/,/./g').log; \
 	  timeout $(PIPE_TIMEOUT) $(1) $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  verdict=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^\s*$$' $$log | tail -n 1); \
 	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log \

@@ -123,6 +123,7 @@ also needs `rumur` (Debian package).
 | `make model` | the Murphi models, with the configurations that must fail |
 | `make bench` | the twelve bench runs outside sign-off |
 | `make bench-lanes` | short bench runs at `LANES` = 2 and 8 |
+| `make bench-large-reference` | the `wide` and `tall` cases (references of 16,384 samples against 8,192-sample frames) at `LANES` = 2, 4 and 8 |
 | `make unit-refcache`, `unit-refcache-mutant`, `unit-sequencer`, `unit-datapath`, `unit-front`, `unit-predbuf` | unit tests |
 | `make pipeline-check`, `pipeline-check-bad` | window latency and lookup checker at `LANES` = 2, 4 and 8, and its faulty copies |
 | `make scan-shift`, `xcheck` (with `-bad` runs) | scan flush and four-state reset check of a gate netlist (`GATE_NETLIST`, default the final one) |
