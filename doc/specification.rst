@@ -211,9 +211,12 @@ neighbors are listed, so the counts of AV1 section 7.11.3.9 are already applied.
 Sequencer to reference cache
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Lookup. The sequencer drives ``lk_valid`` and ``lk_key[25:0]``
-= {reference - 1 (3), plane (2), row (13), line column (8)} from its key
-register in cycle ``c``. A fetching step's row is ``Clip3(0, lastY, baseY +
+Lookup. The sequencer drives ``lk_valid`` and ``lk_key[27:0]``
+= {reference - 1 (3), plane (2), row (14), line column (9)} from its key
+register in cycle ``c``. The row, 0 to 16,383, and the line column, 0 to 511,
+reach every sample of the largest reference that AV1's limits allow against an
+8,192 x 8,192 frame (interface, Registers), which is 16,384 samples wide and
+high. A fetching step's row is ``Clip3(0, lastY, baseY +
 fetched)``, where ``baseY`` is the top tap row of the strip's first output
 row, ``lastY`` the reference's last row and ``fetched`` the count of rows the
 strip fetched before the step, and a refresh step's row is that of the step before it, ``Clip3(0, lastY,
@@ -221,12 +224,14 @@ baseY + fetched - 1)``. Line A of a step is looked up in ``T - 2`` and line B, i
 needs one, in ``T - 1``. Misses are fetched on demand. The lookup that finds
 a line absent starts its fill, and no probe runs ahead of the steps. The cache compares the
 four ways of set {row[3:0], line column[1:0]} in cycle ``c`` and registers the
-answer, valid in cycle ``c + 1``. The key register also drives ``lk_set``, 32
-copies of the set index, one for each tag group of eight sets and each way,
-because the six index bits of ``lk_key`` alone would drive the tag keys of
-every set. Each group compares the key of its own set with the lookup tag and
-answers with one bit a way, so only those bits cross the tag array (a 20-bit
-key crossed it before, and the lookup missed setup by 132.7 ps in run 014):
+answer, valid in cycle ``c + 1``. Each way holds the other 22 bits of the key
+as its tag, {reference - 1, plane, row[13:4], line column[8:2]}. The key
+register also drives ``lk_set``, 32 copies of the set index, one for each tag
+group of eight sets and each way, because the six index bits of ``lk_key``
+alone would drive the tag keys of every set. Each group compares the key of its own set with the lookup tag and
+answers with one bit a way, so only those bits cross the tag array and not
+the tags themselves (with the tags crossing it, the lookup missed setup by
+132.7 ps in run 014):
 
 .. list-table::
    :header-rows: 1
@@ -616,8 +621,8 @@ beside the pin, so its trunk reaches both ends of the strip over about the
 same 210 um (flow/cts.tcl).
 
 Flat synthesis gives one clock gate to each enable, 494 in all, and a
-gate's registers are placed with their logic, not with their gate: the 20 key
-registers of one tag way sit beside 20 compare trees spread over about 50 um
+gate's registers are placed with their logic, not with their gate: the 22 key
+registers of one tag way sit beside 22 compare trees spread over about 50 um
 of the tag array. Built as it stood, the tree put up to five buffer levels
 below such a gate and balanced every other branch against it with chains of
 delay buffers at the root. So before the tree is built every gate is copied
@@ -1136,11 +1141,11 @@ read and write stay five edges apart.
 The lookup must fit in one cycle, because the answer of cycle ``c`` is used in
 ``c + 1`` and the issue in ``T`` uses the answer of ``T - 1``. Its path runs
 from the sequencer's key register through the selection of one set's four
-20-bit keys out of 64 sets (5,120 key flops), the four compares, the hit and
+22-bit tags out of 64 sets (5,632 key flops), the four compares, the hit and
 allocation terms, and on to the answer register and the clock-gate enables of
 the set's state. Counted in gates: a 64-to-1 selection of about six levels,
-one or two buffer levels for the fan-out of the set bits over 80 key bits of
-each set, a 20-bit compare of four levels, two levels for hit and allocation
+one or two buffer levels for the fan-out of the set bits over 88 key bits of
+each set, a 22-bit compare of four levels, two levels for hit and allocation
 and one for the set's enable. That is about 14 to 15 levels against the 10 to
 14 that fit in 889 ps at the slow corner, so the lookup is at the limit. The
 issue path is the other one to watch. It goes from the cache's ``lk_hit``
@@ -1258,7 +1263,8 @@ the counts below (each unit synthesized alone at ``LANES`` = 4).
      - Note
    * - reference cache
      - about 30,700
-     - 7,070 flops, of which 5,100 are tag keys (64 sets x 4 ways x 20 bits = 5,120)
+     - 7,070 flops measured with 20-bit tags, of which 5,100 are tag keys. Tags of 22 bits
+       (64 sets x 4 ways x 22 bits = 5,632) add 512 flops and their compares
    * - interpolator
      - about 23,000
      -

@@ -152,7 +152,7 @@ module obmc #(
 
   // Lookup, bank read and aligner control
   logic lk_valid;
-  logic [25:0] lk_key;
+  logic [27:0] lk_key;
   logic [7:0][3:0][5:0] lk_set;
   logic lk_hit;
   logic [1:0] lk_way;

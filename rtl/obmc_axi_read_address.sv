@@ -12,7 +12,7 @@ module obmc_axi_read_address (
 
   input  logic start,
   input  logic [1:0] start_id,
-  input  logic [25:0] start_key,
+  input  logic [27:0] start_key,
   output logic busy,
 
   input  logic [33:0] cfg_base [7][3],
@@ -59,8 +59,8 @@ module obmc_axi_read_address (
   logic [1:0] key_id;
   logic [20:0] key_select;
   logic [20:0] start_select;
-  logic [12:0] key_row;
-  logic [7:0] key_column;
+  logic [13:0] key_row;
+  logic [8:0] key_column;
   logic key_clk;
 
   obmc_clock_gate u_key_gate (
@@ -73,7 +73,7 @@ module obmc_axi_read_address (
   always_comb begin
     for (int r = 0; r < 7; r++) begin
       for (int p = 0; p < 3; p++) begin
-        start_select[3 * r + p] = start_key[25:23] == 3'(r) && start_key[22:21] == 2'(p);
+        start_select[3 * r + p] = start_key[27:25] == 3'(r) && start_key[24:23] == 2'(p);
       end
     end
   end
@@ -81,16 +81,16 @@ module obmc_axi_read_address (
   always_ff @(posedge key_clk) begin
     key_id <= start_id;
     key_select <= start_select;
-    key_row <= start_key[20:8];
-    key_column <= start_key[7:0];
+    key_row <= start_key[22:9];
+    key_column <= start_key[8:0];
   end
 
   // Base and stride of the reference and plane
   logic [1:0] operand_id;
   logic [33:0] operand_base;
   logic [9:0] operand_stride;
-  logic [12:0] operand_row;
-  logic [7:0] operand_column;
+  logic [13:0] operand_row;
+  logic [8:0] operand_column;
   logic operand_clk;
   logic [33:0] select_base;
   logic [9:0] select_stride;
@@ -123,7 +123,7 @@ module obmc_axi_read_address (
 
   // Row offset and base plus line column
   logic [1:0] sum_id;
-  logic [22:0] sum_product;
+  logic [23:0] sum_product;
   logic [33:0] sum_base;
   logic sum_clk;
 

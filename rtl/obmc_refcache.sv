@@ -20,7 +20,7 @@ module obmc_refcache #(
 
   // Lookup
   input  logic lk_valid,
-  input  logic [25:0] lk_key,
+  input  logic [27:0] lk_key,
   input  logic [7:0][3:0][5:0] lk_set,
   output logic lk_hit,
   output logic lk_miss,
@@ -80,7 +80,7 @@ module obmc_refcache #(
   assign unused_rresp = axi_rresp[0];
 
   // Tag table
-  logic [19:0] tag_key [64][4];
+  logic [21:0] tag_key [64][4];
   logic [3:0] tag_valid [64];
   logic [3:0] tag_pending [64];
   logic [1:0] tag_pointer [64];
@@ -97,19 +97,19 @@ module obmc_refcache #(
   logic [3:0] fill_waiting;
   logic [3:0] fill_outstanding;
   logic [1:0] fill_received [4];
-  logic [25:0] fill_key [4];
+  logic [27:0] fill_key [4];
   logic [1:0] fill_way [4];
 
   // Allocation on its way into the tag array
   logic allocated;
   logic [5:0] allocated_set;
   logic [1:0] allocated_way;
-  logic [19:0] allocated_tag;
+  logic [21:0] allocated_tag;
   logic [1:0] allocated_slot;
 
   // Lookup, cycle c
   logic [5:0] lookup_set;
-  logic [19:0] lookup_tag;
+  logic [21:0] lookup_tag;
   logic [3:0] match;
   logic [3:0] looked_valid;
   logic [3:0] looked_pending;
@@ -131,8 +131,8 @@ module obmc_refcache #(
   logic lookup_hit;
   logic allocate;
 
-  assign lookup_set = {lk_key[11:8], lk_key[1:0]};
-  assign lookup_tag = {lk_key[25:12], lk_key[7:2]};
+  assign lookup_set = {lk_key[12:9], lk_key[1:0]};
+  assign lookup_tag = {lk_key[27:13], lk_key[8:2]};
 
   // Each group compares the keys of its own set, so only one bit a way and
   // group crosses the array.
@@ -287,7 +287,7 @@ module obmc_refcache #(
   assign blocked = |(write_request & rd_en);
   assign pop = head_valid & ~blocked;
   assign complete = fill_write[3];
-  assign complete_set = {fill_key[head_id][11:8], fill_key[head_id][1:0]};
+  assign complete_set = {fill_key[head_id][12:9], fill_key[head_id][1:0]};
   assign complete_way = fill_way[head_id];
   assign fill_address = {complete_set, complete_way};
 
@@ -428,7 +428,7 @@ module obmc_refcache #(
           .gated_clk(key_clk)
         );
 
-        logic [19:0] key;
+        logic [21:0] key;
 
         always_ff @(posedge key_clk) begin
           key <= allocated_tag;
@@ -551,11 +551,11 @@ module obmc_refcache #(
       .gated_clk(entry_clk)
     );
 
-    logic [25:0] key;
+    logic [27:0] key;
     logic [1:0] way;
 
     always_ff @(posedge entry_clk) begin
-      key <= {allocated_tag[19:6], allocated_set[5:2], allocated_tag[5:0], allocated_set[1:0]};
+      key <= {allocated_tag[21:7], allocated_set[5:2], allocated_tag[6:0], allocated_set[1:0]};
       way <= allocated_way;
     end
 

@@ -44,7 +44,7 @@ module obmc_seq_walk #(
 
   // Reference cache
   output logic lk_valid,
-  output logic [25:0] lk_key,
+  output logic [27:0] lk_key,
   output logic [7:0][3:0][5:0] lk_set,
   input  logic lk_hit,
   input  logic [1:0] lk_way,
@@ -211,8 +211,8 @@ module obmc_seq_walk #(
     logic [13:0] last_y;
     logic [6:0] pred_h;
     logic [5:0] buf_row;
-    logic [7:0] line_a;
-    logic [7:0] line_b;
+    logic [8:0] line_a;
+    logic [8:0] line_b;
     logic two_lines;
     logic [3:0] enable;
     logic [3:0] bank_b;
@@ -261,8 +261,8 @@ module obmc_seq_walk #(
       stored.last_y <= job_last_y;
       stored.pred_h <= job_pred_h;
       stored.buf_row <= job_buf_row;
-      stored.line_a <= first_word[9:2];
-      stored.line_b <= last_word[9:2];
+      stored.line_a <= first_word[10:2];
+      stored.line_b <= last_word[10:2];
       stored.two_lines <= first_word[10:2] != last_word[10:2];
       stored.al_word <= first_word[1:0];
       stored.al_last <= (last_sample > 14'd31) ? 5'd31 : last_sample[4:0];
@@ -370,8 +370,8 @@ module obmc_seq_walk #(
   logic gen_emit;
   logic gen_last;
   logic signed [17:0] gen_ref_sum;
-  logic [12:0] gen_ref_row;
-  logic [12:0] gen_read_row;
+  logic [13:0] gen_ref_row;
+  logic [13:0] gen_read_row;
   logic [5:0] gen_buf_row;
 
   assign gen_valid = entry_valid[gen_tag];
@@ -387,9 +387,9 @@ module obmc_seq_walk #(
     if (gen_ref_sum < 0) begin
       gen_ref_row = '0;
     end else if (gen_ref_sum > $signed({4'b0000, e[gen_tag].last_y})) begin
-      gen_ref_row = e[gen_tag].last_y[12:0];
+      gen_ref_row = e[gen_tag].last_y;
     end else begin
-      gen_ref_row = gen_ref_sum[12:0];
+      gen_ref_row = gen_ref_sum[13:0];
     end
   end
 
@@ -399,7 +399,7 @@ module obmc_seq_walk #(
   logic ls_fetch;
   logic ls_emit;
   logic ls_last;
-  logic [12:0] ls_ref_row;
+  logic [13:0] ls_ref_row;
   logic [4:0] ls_out_row;
   logic [5:0] ls_buf_row;
   logic [3:0] ls_vphase;
@@ -413,7 +413,7 @@ module obmc_seq_walk #(
   logic is_fetch;
   logic is_emit;
   logic is_last;
-  logic [12:0] is_ref_row;
+  logic [13:0] is_ref_row;
   logic [4:0] is_out_row;
   logic [5:0] is_buf_row;
   logic [3:0] is_vphase;
@@ -556,12 +556,12 @@ module obmc_seq_walk #(
   logic replay_next;
   logic is_valid_next;
   logic is_tag_next;
-  logic [12:0] is_ref_row_next;
+  logic [13:0] is_ref_row_next;
   logic ls_valid_next;
   logic key_valid_next;
   logic key_tag_next;
   logic key_line_b_next;
-  logic [12:0] key_row_next;
+  logic [13:0] key_row_next;
 
   assign ls_valid_next = gen_take || (ls_valid && !advance);
   assign is_valid_next = advance ? ls_valid : (is_valid && !issue);

@@ -54,7 +54,7 @@ module obmc_sequencer #(
   output logic inv_req,
   input  logic inv_done,
   output logic lk_valid,
-  output logic [25:0] lk_key,
+  output logic [27:0] lk_key,
   output logic [7:0][3:0][5:0] lk_set,
   input  logic lk_hit,
   input  logic [1:0] lk_way,

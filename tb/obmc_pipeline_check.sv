@@ -26,7 +26,7 @@ module obmc_pipeline_check (
 
   // Lookup port and the cache's tag table events
   input  logic lk_valid,
-  input  logic [25:0] lk_key,
+  input  logic [27:0] lk_key,
   input  logic lk_hit,
   input  logic [1:0] lk_way,
   input  logic lk_miss,
@@ -163,11 +163,11 @@ module obmc_pipeline_check (
   // allocation written into the array (way invalid and pending, with the key
   // of the lookup one cycle before it), the fourth beat of a fill written into
   // bank 3 (line valid two cycles later), and the frame-start invalidation.
-  logic [25:0] shadow_key [64][4];
+  logic [27:0] shadow_key [64][4];
   logic [3:0] shadow_valid [64];
   logic [3:0] shadow_pending [64];
 
-  logic [25:0] previous_key;
+  logic [27:0] previous_key;
   logic fill_done;
   logic [7:0] fill_line;
 
@@ -176,12 +176,12 @@ module obmc_pipeline_check (
   logic expect_hit;
   logic [3:0] expect_ways;
   logic expect_present;
-  logic [25:0] expect_key;
+  logic [27:0] expect_key;
   longint lookups = 0;
   longint lookup_hits = 0;
 
-  function automatic logic [5:0] key_set(input logic [25:0] key);
-    return {key[11:8], key[1:0]};
+  function automatic logic [5:0] key_set(input logic [27:0] key);
+    return {key[12:9], key[1:0]};
   endfunction
 
   always @(posedge clk) begin

@@ -15,7 +15,7 @@ module refcache_tb;
 
   // Ports
   logic lk_valid;
-  logic [25:0] lk_key;
+  logic [27:0] lk_key;
   logic lk_hit;
   logic lk_miss;
   logic [1:0] lk_way;
@@ -66,7 +66,7 @@ module refcache_tb;
     .test_enable(1'b0),
     .lk_valid(lk_valid),
     .lk_key(lk_key),
-    .lk_set({32{lk_key[11:8], lk_key[1:0]}}),
+    .lk_set({32{lk_key[12:9], lk_key[1:0]}}),
     .lk_hit(lk_hit),
     .lk_miss(lk_miss),
     .lk_way(lk_way),
@@ -126,25 +126,25 @@ module refcache_tb;
     return h[9:0];
   endfunction
 
-  function automatic logic [33:0] line_address(input logic [25:0] key);
+  function automatic logic [33:0] line_address(input logic [27:0] key);
     logic [2:0] reference;
     logic [1:0] plane;
-    reference = key[25:23];
-    plane = key[22:21];
-    return cfg_base[reference][plane] + 34'(key[20:8]) * 34'(cfg_stride[reference][plane != 2'd0]) + 34'(key[7:0]);
+    reference = key[27:25];
+    plane = key[24:23];
+    return cfg_base[reference][plane] + 34'(key[22:9]) * 34'(cfg_stride[reference][plane != 2'd0]) + 34'(key[8:0]);
   endfunction
 
   // Line keys: two sets of the steps' first lines, twelve tags each, so lines
   // are evicted often
-  function automatic logic [25:0] random_key(input bit left);
+  function automatic logic [27:0] random_key(input bit left);
     logic [2:0] reference;
     logic [1:0] plane;
-    logic [12:0] row;
-    logic [7:0] column;
+    logic [13:0] row;
+    logic [8:0] column;
     reference = 3'($urandom_range(0, 1) * 5);
     plane = 2'($urandom_range(0, 1) * 2);
-    row = 13'(3 + 16 * $urandom_range(0, 2));
-    column = left ? 8'd4 : 8'd5;
+    row = 14'(3 + 16 * $urandom_range(0, 2));
+    column = left ? 9'd4 : 9'd5;
     return {reference, plane, row, column};
   endfunction
 
@@ -264,8 +264,8 @@ module refcache_tb;
   // Steps: one or two lines looked up back to back, read when all hit
   typedef struct {
     bit two_lines;
-    logic [25:0] first;
-    logic [25:0] second;
+    logic [27:0] first;
+    logic [27:0] second;
     logic [1:0] word;
   } step_t;
 
@@ -292,7 +292,7 @@ module refcache_tb;
   bit inv_before = 1'b0;
   bit directed = 1'b0;
   bit directed_lookup = 1'b0;
-  logic [25:0] directed_key;
+  logic [27:0] directed_key;
 
   // Issue decision and bank read, combinational from the lookup registers
   always_comb begin
@@ -306,7 +306,7 @@ module refcache_tb;
       for (int b = 0; b < 4; b++) begin
         if (b >= step.word) begin
           rd_en[b] = 1'b1;
-          rd_addr[b] = {step.first[11:8], step.first[1:0], lk_way};
+          rd_addr[b] = {step.first[12:9], step.first[1:0], lk_way};
         end
       end
     end
@@ -314,8 +314,8 @@ module refcache_tb;
       issue = 1'b1;
       for (int b = 0; b < 4; b++) begin
         rd_en[b] = 1'b1;
-        rd_addr[b] = (b >= step.word) ? {step.first[11:8], step.first[1:0], first_way}
-                                      : {step.second[11:8], step.second[1:0], lk_way};
+        rd_addr[b] = (b >= step.word) ? {step.first[12:9], step.first[1:0], first_way}
+                                      : {step.second[12:9], step.second[1:0], lk_way};
       end
     end
     if (hog && !issue && !issued_valid) begin
@@ -394,7 +394,7 @@ module refcache_tb;
           if (issue || $urandom_range(0, 3) == 0) begin
             next_step.two_lines = $urandom_range(0, 1);
             next_step.first = random_key(1'b1);
-            next_step.second = {next_step.first[25:8], 8'd5};
+            next_step.second = {next_step.first[27:9], 9'd5};
             next_step.word = next_step.two_lines ? 2'($urandom_range(1, 3)) : 2'($urandom_range(0, 3));
           end
           lk_valid <= 1'b1;
@@ -557,7 +557,7 @@ module refcache_tb;
   // Directed victim test of each set, against a reference copy of the set
 
   int directed_set;
-  logic [25:0] model_key [4];
+  logic [27:0] model_key [4];
   bit model_valid [4];
   bit model_pending [4];
   int model_pointer = 0;
@@ -565,8 +565,8 @@ module refcache_tb;
   int directed_victims = 0;
   bit directed_done = 1'b0;
 
-  function automatic logic [25:0] directed_line(input int n);
-    return {3'd2, 2'd0, 13'(directed_set / 4 + 16 * n), 8'(directed_set % 4)};
+  function automatic logic [27:0] directed_line(input int n);
+    return {3'd2, 2'd0, 14'(directed_set / 4 + 16 * n), 9'(directed_set % 4)};
   endfunction
 
   // The lowest way that is neither valid nor pending, else the first way from
@@ -591,12 +591,12 @@ module refcache_tb;
     return (pending_ways == 4) ? -1 : victim;
   endfunction
 
-  task automatic directed_fail(input logic [25:0] key, input string message);
+  task automatic directed_fail(input logic [27:0] key, input string message);
     fail($sformatf("directed, set %0d, line %h: %s", directed_set, key, message));
   endtask
 
   // Compares the answer of one lookup with the reference and applies it
-  task automatic check_answer(input logic [25:0] key);
+  task automatic check_answer(input logic [27:0] key);
     int way;
     int victim;
     way = -1;
@@ -643,7 +643,7 @@ module refcache_tb;
 
   // Lookups in consecutive cycles. The answer to a lookup in cycle c is read in
   // c + 1, and the reference applies it before it checks the next answer.
-  task automatic directed_lookups(input logic [25:0] keys [$]);
+  task automatic directed_lookups(input logic [27:0] keys [$]);
     for (int i = 0; i <= keys.size() + 1; i++) begin
       directed_lookup = i < keys.size();
       if (i < keys.size()) begin
@@ -656,11 +656,11 @@ module refcache_tb;
     end
   endtask
 
-  task automatic hold_line(input logic [25:0] key);
+  task automatic hold_line(input logic [27:0] key);
     held_lines.push_back(line_address(key));
   endtask
 
-  task automatic release_line(input logic [25:0] key);
+  task automatic release_line(input logic [27:0] key);
     foreach (held_lines[i]) begin
       if (held_lines[i] == line_address(key)) begin
         held_lines.delete(i);
@@ -670,7 +670,7 @@ module refcache_tb;
   endtask
 
   // Looks the line up until its fill has completed
-  task automatic wait_fill(input logic [25:0] key);
+  task automatic wait_fill(input logic [27:0] key);
     for (int attempt = 0; attempt < 200; attempt++) begin
       for (int w = 0; w < 4; w++) begin
         if (model_valid[w] && model_key[w] == key) begin
@@ -684,7 +684,7 @@ module refcache_tb;
   endtask
 
   task automatic directed_victim_test(input int set);
-    logic [25:0] line [8];
+    logic [27:0] line [8];
     directed_set = set;
     for (int n = 0; n < 8; n++) begin
       line[n] = directed_line(n);

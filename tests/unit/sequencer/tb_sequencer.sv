@@ -47,7 +47,7 @@ module tb_sequencer;
   logic inv_req;
   logic inv_done = 1'b0;
   logic lk_valid;
-  logic [25:0] lk_key;
+  logic [27:0] lk_key;
   logic [7:0][3:0][5:0] lk_set;
   logic lk_hit = 1'b0;
   logic [1:0] lk_way = '0;
@@ -305,8 +305,8 @@ module tb_sequencer;
   int lookups = 0;
   int misses = 0;
 
-  function automatic logic [1:0] way_of(logic [25:0] key);
-    return key[1:0] ^ key[9:8] ^ key[13:12] ^ key[22:21];
+  function automatic logic [1:0] way_of(logic [27:0] key);
+    return key[1:0] ^ key[10:9] ^ key[14:13] ^ key[24:23];
   endfunction
 
   always @(posedge clk) begin
@@ -331,7 +331,7 @@ module tb_sequencer;
       end
       for (int g = 0; g < 8; g++) begin
         for (int w = 0; w < 4; w++) begin
-          if (lk_set[g][w] != {lk_key[11:8], lk_key[1:0]}) begin
+          if (lk_set[g][w] != {lk_key[12:9], lk_key[1:0]}) begin
             $display("ERROR: cycle %0d lk_set[%0d][%0d] %0d is not the set of key %h", cycle, g, w, lk_set[g][w], lk_key);
             errors++;
           end
@@ -676,8 +676,8 @@ module tb_sequencer;
           end
           // Line A is looked up two cycles before the read, line B in the cycle before
           begin
-            automatic int key_a = int'({3'(s.reference), 2'(s.plane), 13'(s.ref_row), 8'(s.line_a)});
-            automatic int key_b = int'({3'(s.reference), 2'(s.plane), 13'(s.ref_row), 8'(s.line_b)});
+            automatic int key_a = int'({3'(s.reference), 2'(s.plane), 14'(s.ref_row), 9'(s.line_a)});
+            automatic int key_b = int'({3'(s.reference), 2'(s.plane), 14'(s.ref_row), 9'(s.line_b)});
             if (!lookup_key.exists(cycle - 2) || lookup_key[cycle - 2] != key_a) begin
               $display("ERROR: cycle %0d read %0d (fetch %0d) without a lookup of line A %h in cycle %0d",
                        cycle, rd_seen, s.fetch, key_a, cycle - 2);
@@ -694,7 +694,7 @@ module tb_sequencer;
             automatic int word = s.first_word + d;
             automatic bit enabled = word <= s.last_word;
             automatic int line = word >> 2;
-            automatic logic [25:0] key = {3'(s.reference), 2'(s.plane), 13'(s.ref_row), 8'(line)};
+            automatic logic [27:0] key = {3'(s.reference), 2'(s.plane), 14'(s.ref_row), 9'(line)};
             if (rd_en[b] != enabled) begin
               report($sformatf("rd_en[%0d]", b), int'(rd_en[b]), int'(enabled));
               errors++;
