@@ -104,18 +104,26 @@ early: $(OBMC)/placed.odb
 bench-signoff:
 	signoff run signoff/obmc.toml -j $(BENCH_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
-# CI: the bench runs beside the flow on its own cores, every step runs, and the closing line counts them.
+# CI: the bench side runs beside the flow on its own cores, every step runs, and the closing line counts them.
 BENCH_CORES := 4
 CI_STEPS := placed early check-floorplan check-floorplan-bad
+CI_BENCH_STEPS := bench-signoff bench-large-reference unit-front-regs unit-front-regs-reset
 ci:
 	@mkdir -p $(LOGS); start=$$(date +%s); passed=0; failed=0; \
-	$(MAKE) --no-print-directory bench-signoff > $(LOGS)/ci-bench.log 2>&1 & bench=$$!; \
+	( for step in $(CI_BENCH_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step > $(LOGS)/ci-$$step.log 2>&1; then echo "step $$step: pass"; \
+	    else echo "step $$step: FAIL"; fi; \
+	  done > $(LOGS)/ci-bench-steps.txt ) & bench=$$!; \
 	for step in $(CI_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "step $$step: pass"; \
 	  else failed=$$((failed + 1)); echo "step $$step: FAIL"; fi; \
 	done; \
-	if wait $$bench; then passed=$$((passed + 1)); tail -3 $(LOGS)/ci-bench.log; echo "step bench-signoff: pass"; \
-	else failed=$$((failed + 1)); tail -30 $(LOGS)/ci-bench.log; echo "step bench-signoff: FAIL"; fi; \
+	wait $$bench; \
+	for step in $(CI_BENCH_STEPS); do \
+	  tail -3 $(LOGS)/ci-$$step.log; \
+	  if grep -qx "step $$step: pass" $(LOGS)/ci-bench-steps.txt; then passed=$$((passed + 1)); echo "step $$step: pass"; \
+	  else failed=$$((failed + 1)); tail -30 $(LOGS)/ci-$$step.log; echo "step $$step: FAIL"; fi; \
+	done; \
 	echo "ci took $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
