@@ -1289,8 +1289,9 @@ the counts below (each unit synthesized alone at ``LANES`` = 4).
      - Note
    * - reference cache
      - about 30,700
-     - 7,070 flops measured with 20-bit tags, of which 5,100 are tag keys. Tags of 22 bits
-       (64 sets x 4 ways x 22 bits = 5,632) add 512 flops and their compares
+     - measured with 20-bit tags: 7,070 flops, of which 5,100 are tag keys. The tags are now 22 bits
+       (64 sets x 4 ways x 22 bits = 5,632 key flops), and the whole block's synthesis went from
+       98,036 cells (run 017) to 99,506 (run 018)
    * - interpolator
      - about 23,000
      -
