@@ -1620,7 +1620,7 @@ A failing run prints ``BENCH FAIL`` but ends the simulation with exit status
 
 The sign-off bench takes at most twelve runs, so two more cases run beside
 it. ``wide`` and ``tall`` pair frames of 8,192 samples with references of
-16,384 samples across and down, at a step of 2048. Their windows lie below,
+16,384 samples across and down, a scale of 2:1. Their windows lie below,
 across and wholly past reference column (or row) 8,192, and run past the last
 one, 16,383. ``make bench-large-reference`` runs both at ``LANES`` = 2, 4 and 8,
 and ``make pipeline-check`` runs them again with its checker.
