@@ -102,7 +102,7 @@ detailed_placement
 # Each enable now drives every copy of its gate: one AND3x1 drove 24 copies with 718 ps of slew, and
 # setup repair stood still at -516 ps on such nets (run 014). Electrical repair goes first.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 
 # Tree
 set_wire_rc -clock -layer $cts_wire_layer

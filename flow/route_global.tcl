@@ -100,7 +100,7 @@ close $handle
 # then route the changed nets again. Hold repair is skipped, and says so, where more endpoints miss
 # than the clock tree stage could have left: such misses answer slow clock wiring, not data paths,
 # and repair on them did not converge (run 011).
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 set hold_misses [sta::endpoint_violation_count min]
 puts "hold: $hold_misses endpoints miss at global route"
