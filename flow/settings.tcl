@@ -181,10 +181,11 @@ set eco_setup_margin 3
 set setup_margin 5
 set route_dir build/flow/route
 
-# Slew margin of electrical repair from the clock tree on, in percent. Repaired to the limit on
-# estimated parasitics, three scan-enable nets to the clock gates (fanout 36 to 89, BUFx24 and BUFx16f
-# drivers) reached 330 ps at SS and 351 ps at FF against 320 at sign-off (run 018).
+# Slew margin of electrical repair from the clock tree on, in percent. Repaired on estimated
+# parasitics, three scan-enable nets to the clock gates (fanout 36 to 89, BUFx24 and BUFx16f drivers)
+# reached 330 ps at SS and 351 ps at FF against 320 at sign-off (run 018).
 set slew_margin 15
+
 # Global route
 set clock_min_routing_layer M4
 set grt_layer_adjustment 0.25
