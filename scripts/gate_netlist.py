@@ -257,7 +257,7 @@ def escape(name):
 class Cells:
     """Pin directions of the cell models, and which cells are plain buffers or inverters."""
 
-    def __init__(self, ports_json, model_dir):
+    def __init__(self, ports_json, model_dirs):
         self.directions = {}
         self.buffers = set()
         self.inverters = set()
@@ -275,7 +275,9 @@ class Cells:
             elif len(cells) == 1 and cells[0]["type"] == "$_NOT_" \
                     and cells[0]["connections"] == {"A": inputs[0], "Y": outputs[0]}:
                 self.inverters.add(cell)
-        for model in sorted(Path(model_dir).glob("*.sv")):
+        if isinstance(model_dirs, str):
+            model_dirs = [model_dirs]
+        for model in sorted(model for folder in model_dirs for model in Path(folder).glob("*.sv")):
             text = model.read_text()
             cell = re.search(r"\bmodule\s+(\w+)", text).group(1)
             self.directions[cell] = {
@@ -537,7 +539,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--ports", required=True, help="cell ports as written by scripts/cell_models.tcl")
-    parser.add_argument("--models", default="tb/models")
+    parser.add_argument("--models", nargs="+", default=["tb/models"], help="folders of hand-written cell models")
     parser.add_argument("--chain-report", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()

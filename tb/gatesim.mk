@@ -9,7 +9,9 @@ GATESIM_TIMEOUT := 900
 
 GATESIM_MODELS := $(GATESIM)/cells.v
 GATESIM_PORTS := $(GATESIM)/cells.json
-GATESIM_KIT_MODELS := $(sort $(wildcard tb/models/*.sv))
+GATESIM_KIT := $(GATESIM)/kit
+GATESIM_KIT_MODELS := $(sort $(wildcard tb/models/*.sv)) $(foreach vt,L SL,$(GATESIM_KIT)/ICGx2_ASAP7_75t_$(vt).sv)
+GATESIM_MODEL_DIRS := tb/models $(GATESIM_KIT)
 GATE_WORK := $(GATESIM)/$(basename $(notdir $(GATE_NETLIST)))
 
 # Verilator settles the zero-delay clock tree before it triggers the flops, so the flop models go without
@@ -24,6 +26,13 @@ $(GATESIM_MODELS): scripts/cell_models.tcl flow/settings.tcl
 	  || { tail -20 $(GATESIM)/cells.log; exit 1; }
 $(GATESIM_PORTS): $(GATESIM_MODELS)
 
+# The timing ECO may swap a clock gate to another Vt. Every flavour has the function and pins of the
+# kit's R model, so the other models are that one renamed.
+$(GATESIM_KIT)/ICGx2_ASAP7_75t_%.sv: tb/models/ICGx2_ASAP7_75t_R.sv
+	@mkdir -p $(GATESIM_KIT)
+	sed 's/\bICGx2_ASAP7_75t_R\b/ICGx2_ASAP7_75t_$*/' $< > $@
+	@grep -q '^module ICGx2_ASAP7_75t_$* ' $@ || { echo "no module ICGx2_ASAP7_75t_$* in $@"; rm -f $@; exit 1; }
+
 # A netlist of any database of the flow, such as build/gatesim/placed.v from build/obmc/placed.odb
 $(GATESIM)/%.v: build/obmc/%.odb scripts/write_netlist.tcl flow/settings.tcl
 	@mkdir -p $(GATESIM)
@@ -32,9 +41,9 @@ $(GATESIM)/%.v: build/obmc/%.odb scripts/write_netlist.tcl flow/settings.tcl
 
 # Wrapper, chain table, probes and both simulations of one netlist: $(1) work folder, $(2) netlist
 define gatesim_netlist
-$(1)/obmc_gate.sv: $(2) $(GATESIM_MODELS) scripts/gate_netlist.py $(SCAN_CHAIN_REPORT)
+$(1)/obmc_gate.sv: $(2) $(GATESIM_MODELS) $(GATESIM_KIT_MODELS) scripts/gate_netlist.py $(SCAN_CHAIN_REPORT)
 	@mkdir -p $(1)
-	python3 scripts/gate_netlist.py --netlist $(2) --ports $(GATESIM_PORTS) --chain-report $(SCAN_CHAIN_REPORT) \
+	python3 scripts/gate_netlist.py --netlist $(2) --ports $(GATESIM_PORTS) --models $(GATESIM_MODEL_DIRS) --chain-report $(SCAN_CHAIN_REPORT) \
 	  --out $(1) > $(1)/netlist.log 2>&1 || { cat $(1)/netlist.log; exit 1; }
 $(1)/chains.txt $(1)/probes.svh: $(1)/obmc_gate.sv
 
@@ -68,8 +77,8 @@ scan-shift: $(GATE_WORK)/scan/obj/scan_shift
 	@$(call GATESIM_RUN,scan-shift,$< +chains=$(GATE_WORK)/chains.txt,$(GATE_WORK)/scan/run.log,^scan-shift|^SCAN SHIFT|%Error); \
 	test $$code -eq 0 && grep -q '^SCAN SHIFT PASS' $(GATE_WORK)/scan/run.log
 
-$(GATE_WORK)_scan_damaged.v: $(GATE_NETLIST) $(GATESIM_MODELS) tests/cases/gatesim_scan_damaged.py scripts/gate_netlist.py
-	python3 tests/cases/gatesim_scan_damaged.py --netlist $< --ports $(GATESIM_PORTS) --out $@ \
+$(GATE_WORK)_scan_damaged.v: $(GATE_NETLIST) $(GATESIM_MODELS) $(GATESIM_KIT_MODELS) tests/cases/gatesim_scan_damaged.py scripts/gate_netlist.py
+	python3 tests/cases/gatesim_scan_damaged.py --netlist $< --ports $(GATESIM_PORTS) --models $(GATESIM_MODEL_DIRS) --out $@ \
 	  --expect $(GATE_WORK)_scan_damaged.expect
 
 scan-shift-bad: $(GATE_WORK)_scan_damaged/scan/obj/scan_shift
@@ -83,8 +92,8 @@ xcheck: $(GATE_WORK)/xcheck/xcheck.vvp
 	@$(call GATESIM_RUN,xcheck,vvp -n $<,$(GATE_WORK)/xcheck/run.log,^xcheck: FAIL|^FIGURE|^XCHECK|rror); \
 	test $$code -eq 0 && grep -q '^XCHECK PASS' $(GATE_WORK)/xcheck/run.log
 
-$(GATE_WORK)_xcheck_damaged.v: $(GATE_NETLIST) $(GATESIM_MODELS) tests/cases/gatesim_xcheck_damaged.py scripts/gate_netlist.py
-	python3 tests/cases/gatesim_xcheck_damaged.py --netlist $< --ports $(GATESIM_PORTS) --out $@ \
+$(GATE_WORK)_xcheck_damaged.v: $(GATE_NETLIST) $(GATESIM_MODELS) $(GATESIM_KIT_MODELS) tests/cases/gatesim_xcheck_damaged.py scripts/gate_netlist.py
+	python3 tests/cases/gatesim_xcheck_damaged.py --netlist $< --ports $(GATESIM_PORTS) --models $(GATESIM_MODEL_DIRS) --out $@ \
 	  --expect $(GATE_WORK)_xcheck_damaged.expect
 
 xcheck-bad: $(GATE_WORK)_xcheck_damaged/xcheck/xcheck.vvp

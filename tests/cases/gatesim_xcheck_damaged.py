@@ -51,7 +51,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--ports", required=True)
-    parser.add_argument("--models", default="tb/models")
+    parser.add_argument("--models", nargs="+", default=["tb/models"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--expect", required=True)
     parser.add_argument("--output", default="cmd_ready")
