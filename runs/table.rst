@@ -205,3 +205,21 @@ before the tree. Hold before the tree is not a target.
      - 0
      - 0 markers, passes
      - 29,016 (64%)
+   * - 018
+     - clean build from synthesis, RTL with 14-bit rows and 9-bit line columns (ddbf443) and the slave-reset hold (bd53d27), ECO with a 3 ps setup margin (72e210d) (runs/018-closure.rst)
+     - global route and repair
+     - -22.5 (SS, global route)
+     - -379.0
+     - +23.5 (SS), +9.2 (FF)
+     - 0
+     - not run
+     - 29,361 (65%)
+   * - 018 signoff
+     - run 018 routed; ECO, leakage recovery, views; ``make signoff SIGNOFF_FLAGS=--record`` at 6f52c1a
+     - GDS of both levels; ``obmc`` and ``obmc_eco`` FAIL on electrical (slew at 32 to 65 clock-gate ``SE`` pins); gate-level scripts without a model of the SLVT clock gate (pass with 5b6343c)
+     - +6.7 (SS, extracted); +5.0 after recovery (its own timing)
+     - 0
+     - +20.3 (SS), +11.6 (TT), +3.8 (FF)
+     - 0
+     - 0 markers, passes
+     - 29,361 (65%)

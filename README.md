@@ -9,83 +9,110 @@ lanes, and blends them into the held prediction. It is hardened as one flat
 ASAP7 macro at 1.125 GHz with nine SRAMs. Both pipes of the decoder use the
 same macro.
 
-<img src="runs/017/routed.png" width="640" alt="routed obmc, M2 to M7: SRAM columns along the north edge, M7 power straps">
+<img src="runs/018/routed.png" width="640" alt="routed obmc, M2 to M7: SRAM columns along the north edge, M7 power straps">
 
-Routed block (run 017, M2 to M7 drawn): 421.8 x 106.9 um core, 64%
+Routed block (run 018, M2 to M7 drawn): 421.8 x 106.9 um core, 65%
 utilization, SRAM columns along the north edge, the register slave and
 scanner at the west end, the buffer SRAMs at the east end. The placement
 picture is runs/placed.png.
 
 ## Targets
 
-Figures are from run 017: `make signoff SIGNOFF_FLAGS=--record` in a clean
-checkout, built from synthesis at commit 7ad67be with the route stage run
-again at commit 01cf62b, and signed off at 01cf62b (runs/017-closure.rst).
-runs/signoff.csv holds the figures that this run recorded for both levels.
-`obmc` is the closed block, and `obmc_eco` the same layout after the
-leakage-recovery ECO.
+Figures are from run 018: `make gds` from synthesis in a clean clone whose
+files under rtl/ are those of commit 6f52c1a, then `make signoff
+SIGNOFF_FLAGS=--record` at commit 6f52c1a (runs/018-closure.rst). `obmc` is
+the closed block, and `obmc_eco` the same layout after the leakage-recovery
+ECO. runs/signoff.csv holds the figures that both levels recorded. The
+layout is not signed off: sign-off fails on slew at the clock gates'
+scan-enable pins (Status).
 
 | Target | Limit | `obmc` | `obmc_eco` |
 |---|---|---|---|
 | Sustained 64x64 unit, both passes | 2,400 cycles | 2,237.5 | same RTL |
 | Lone 64x64 unit (reported, no limit) | | 2,517 cycles | same RTL |
-| Window read to blended write | 16 cycles | 13 edges at `LANES` 2, 4 and 8, for every emitting step, refresh steps of references down to 1:16 included (`make pipeline-check`) | same RTL |
+| Window read to blended write | 16 cycles | 13 edges at `LANES` 2, 4 and 8, for every emitting step, refresh steps of references down to 1:16 and references of 16,384 samples included (`make pipeline-check`) | same RTL |
 | Tag lookup and hit decision | 1 cycle | every answer in the next cycle, against a shadow tag table (`make pipeline-check`) | same RTL |
-| Setup, func, after routing | 0 ps | +0.02 ps at SS, +117.7 at TT, +173.3 at FF; TNS 0 | +0.37 ps at SS, +117.5 at TT, +173.2 at FF; TNS 0 |
-| Hold, func, after routing | 0 ps | +7.4 ps at SS, +3.9 at TT, +0.8 at FF | the same |
-| Setup and hold, shift, after routing | 0 ps | setup +610.5 ps at SS, +711.7 at TT, +765.1 at FF; hold as in func | the same |
-| `rst_n` bound | 889 ps | +21.6 ps at SS | +13.7 ps at SS |
-| Clock pin slew at TT | 60 ps | 41.7 ps | 41.7 ps |
-| clk skew and mean arrival (sign-off) | reported | 73.7 ps; 347.8 / 261.0 / 212.3 ps at SS / TT / FF | same tree |
-| Slew, capacitance, fanout, port buffers, port register spread | Liberty and SDC, 44.45 ps | pass (spread 30.9 ps at SS) | pass |
+| Setup, func, after routing | 0 ps | +6.7 ps at SS, +124.4 at TT, +173.9 at FF; TNS 0 | +4.4 ps at SS, +105.2 at TT, +159.3 at FF; TNS 0 |
+| Hold, func, after routing | 0 ps | +20.3 ps at SS, +11.6 at TT, +3.8 at FF | the same |
+| Setup and hold, shift, after routing | 0 ps | setup +605.7 ps at SS, +707.2 at TT, +761.3 at FF; hold as in func | the same |
+| `rst_n` bound | 889 ps | +33.8 ps at SS | +25.9 ps at SS |
+| Clock pin slew at TT | 60 ps | 40.2 ps | 40.2 ps |
+| clk skew and mean arrival (sign-off) | reported | 93.2 ps; 336.7 / 253.9 / 207.8 ps at SS / TT / FF | same tree |
+| Port register spread at SS | 44.45 ps | 38.6 ps | same tree |
+| Slew and capacitance | Liberty and SDC | **fail**: slew over 320 ps on 32 pins at SS, 38 at TT and 65 at FF, worst 330.1 / 337.1 / 351.0 ps, all on three scan-enable nets of the clock gates; capacitance passes | **fail**: the same pins |
 | Router markers, DRC, LVS | 0, no class beyond a stock block's | 0, pass, pass | 0, pass, pass |
-| Power on the workload at TT (reported) | | 75.77 mW (clock 12.21, leakage 1.44) | 74.98 mW (leakage 1.28) |
-| Static IR drop per rail | 2% | 0.88% VDD (6.19 mV), 0.94% VSS (6.61 mV) | 0.88% VDD, 0.94% VSS (6.55 mV) |
-| Utilization (specification's definition) | 70% | 63.94% (`make utilization`) | same placement |
-| SLVT cells | at most 32% after recovery | 17.22% (closure spends it freely) | 3.45% (`make vt-mix-recovered`) |
-| RVT cells | at least 35% after recovery | 71.61% | 81.83% |
-| Standard-cell leakage at SS / TT | reported | 1.816 / 0.242 mW | 1.003 / 0.106 mW (-44.8%, -56.1%) (`make recover`) |
-| SRAM clock lead on its drivers at SS | 20 to 60 ps (specification) | 27.3 to 42.3 ps on all nine SRAMs (`make clock-tree`, global-route parasitics) | same clock tree |
+| Power on the workload at TT (reported) | | 75.91 mW (clock 12.30, leakage 1.45) | 75.06 mW (leakage 1.26) |
+| Static IR drop, worst rail | 2% | 1.09% (7.65 mV) | 1.08% (7.57 mV) |
+| Utilization (specification's definition) | 70% | 64.70% (`make utilization`) | same placement |
+| SLVT cells | at most 32% after recovery | 16.89% (closure spends it freely) | 1.87% (`make recover`) |
+| RVT cells | at least 35% after recovery | 71.82% | 82.95% |
+| Standard-cell leakage at SS / TT | reported | 1.855 / 0.247 mW | 0.926 / 0.091 mW (-50.1%, -63.0%) (`make recover`) |
+| SRAM clock lead on its drivers at SS | 20 to 60 ps (specification) | 32.1 to 52.3 ps on all nine SRAMs (`make clock-tree`, global-route parasitics) | same clock tree |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 18 of 20 control (90%) | the same |
-| Coverage | 90% lines and branches | 99.51%, 99.13% | the same |
+| Coverage | 90% lines and branches | 99.38%, 98.96% | the same |
 
 ## Status
 
-The design is signed off. One `make signoff` from a clean checkout gave
-"SIGNOFF PASS obmc: 28 passed" and "SIGNOFF PASS obmc_eco: 30 passed", and
-every script of the project passed beside them, each `-bad` run failing as
-it must (run 017). signoff/pending is empty. The recovered level meets the Vt
-mix with 3.45% SLVT and 81.83% RVT. The views in views/ come from that run's
-recovered database and pass their own check. The outline stays: die 424.152
-x 109.080 um (46,266 um2), core 421.848 x 106.920 um (45,104 um2).
+The RTL now holds every position in a reference in 14 bits of row and 9 bits
+of line column, so references up to 16,384 samples wide or high read the
+right lines, and a reset of the register slave alone can no longer give a
+frame a set that software did not offer. The new layout of that RTL (run 018)
+is **not signed off**:
 
-What changed in run 017:
+* `SIGNOFF FAIL obmc: 27 passed; failed: electrical`. Every other check
+  passed, with setup +6.7 ps at SS and hold +3.8 ps at FF. The failure is
+  slew on three scan-enable nets that drive the clock gates' `SE` pins
+  (fanout 89, 61 and 36). Their drivers are already SLVT buffers (BUFx24
+  and BUFx16f), so no Vt swap of the ECO can mend them. Electrical repair had
+  buffered them on estimated parasitics, and the routed wires took the far
+  pins over the limit. The flow now keeps a 15% slew margin in electrical
+  repair from the clock tree on (commit d0bc534). That flow has not been
+  run yet, and signoff/pending lists the item until it is.
+* `SIGNOFF FAIL obmc_eco: 29 passed; failed: electrical`, on the same pins.
+  The recovered level meets the Vt mix with 1.87% SLVT and 82.95% RVT.
+* Inside `make signoff`, `scan-shift`, `xcheck`, their `-bad` runs and
+  `scan-shift-recovered` stopped on two clock gates that the ECO had swapped
+  to SLVT, for want of a model of that flavour. The gate-level build now
+  makes the L and SL models from the kit's R model (commit 5b6343c). Run
+  again with that commit on run 018's netlists, all five pass, and each
+  `-bad` run fails as it must. Every other script passed inside the run.
 
-* Refresh steps (runs/017-refresh.rst). An output row whose vertical window
-  needs no new reference row reads the newest row again, so every emitting
-  step is written 13 edges after its own read. References 4 to 16 times
-  smaller than the frame, which missed the 16-cycle limit by up to 11
-  cycles, now meet it. Unscaled throughput is unchanged.
-* SRAM clock taps are chosen again after a first global route, in a session
-  of its own, so all nine SRAM clocks lead their drivers by 27 to 42 ps at
-  SS (three were at 2.2, -7.4 and -17.3 ps in run 016).
-* The route stage puts the reset synchronizer's first stage beside the
-  `rst_n` port buffer, because placement had left it 42 um away and the
-  bound missed by 31.9 ps at global route.
+Run 017, the last signed-off layout, is of the RTL before these mends
+(commit 01cf62b, runs/017-closure.rst). Its figures no longer describe the
+design. No ECO or metal-change script of run 017's layout lies outside the
+flow, because every fix of that run went into the flow's own stages.
 
-What is thin: setup at SS holds by +0.02 ps on the closed block, on the path
-from the strip walk's issue decision into the lookup key registers. The
-timing ECO stops as soon as no path misses and keeps no margin of its own.
-Release 1.0 (doc/release_notes.rst) is the earlier state at commit e54ebce.
+What changed in run 018:
+
+* References over 8,192 samples (runs/018-closure.rst). Rows and line columns
+  from sample 8,192 on wrapped around, so such windows read the wrong lines.
+  The lookup key is now 28 bits and the tags 22, with the one-cycle lookup,
+  the 13-edge window latency and 2,237.5 cycles a unit kept. The `wide` and
+  `tall` cases fail on the old RTL and pass on the new one at `LANES` 2, 4
+  and 8.
+* Slave reset against the configuration copy. The core holds its request
+  four `clk` cycles after a capture and keeps the capture only if the
+  acknowledge stayed up, and a halted core gives no acknowledge, so
+  `CFG_READY` read while `STATUS.halted` is 1 tells software whether its
+  offer is pending. `make unit-front-regs-reset` resets the slave in each of
+  24 `hclk` cycles and 16 `clk` phases of a copy, halted and not, and misses
+  406 of 1,395 trials on the old RTL and none on the new one.
+* The timing ECO swaps the cells of every path below a 3 ps setup margin, so
+  sign-off read +6.7 ps at SS where run 017 read +0.02 ps.
+* The interface's core-reset procedure now reads `CFG_READY` while `rst_n`
+  is still low, and the documents give bounds a test can hold for status
+  latency, reset release and the sustained figure's window.
 
 RTL freeze stands at commit 6c9d20c with the changes that reports called
 for: the tag array in eight groups (commit dbe21c8), the group lookup and
 three timing fixes of run 014's sign-off paths (commit 1ede8e4), the
-8-lane walk (commit 95c5eeb) and refresh steps (commit aade023, called for by
-the failing upscaled case of `make pipeline-check`). The planned size of about 50,000 cells was
-low: the block as specified needs about 95,000 at four lanes, and fewer lanes
-cannot meet the throughput target (doc/specification.rst, Cell count).
-`LANES` = 8 works but is slower than 4 (2,749.5 cycles a unit).
+8-lane walk (commit 95c5eeb), refresh steps (commit aade023), the slave-reset
+hold (commit bd53d27) and the wider reference positions (commit ddbf443). The
+planned size of about 50,000 cells was low: the block as specified needs
+about 95,000 at four lanes, and fewer lanes cannot meet the throughput target
+(doc/specification.rst, Cell count). `LANES` = 8 works but is slower than 4
+(2,749.5 cycles a unit). Release 1.0 (doc/release_notes.rst) is the earlier
+state at commit e54ebce.
 
 ## Layout of the repository
 
@@ -115,9 +142,9 @@ also needs `rumur` (Debian package).
 
 | Command | What it does |
 |---|---|
-| `make signoff` | the whole flow to GDS, the leakage recovery and the views, the whole sign-off run of both levels and, beside them, the project's own checks (outside CI; from a clean checkout in run 017, about 2.0 hours of stages to GDS on 8 threads, then 4,283 s for the recovery, the views, both sign-off runs and the scripts; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `--release` applies the release bars and compares with that record, never both in one run) |
-| `make ci` | the test command: the flow through detailed placement, the early sign-off and the floorplan check, and beside them the lock, design, bench, coverage and mutant checks, `bench-large-reference`, `unit-front-regs` and `unit-front-regs-reset`; every step runs and the last line counts them (CI_TIME) |
-| `make eco` | the timing ECO on the routed database: cells of failing paths, slew drivers, hold captures and clock buffers of hold misses swapped to another Vt of the same layout on extracted parasitics, applied to the routed database in a session of its own; no wire changes (run 017: 405 cells of failing paths and 12 slew drivers, no clock buffer) |
+| `make signoff` | the whole flow to GDS, the leakage recovery and the views, the whole sign-off run of both levels and, beside them, the project's own checks (outside CI; in run 018, 2,144 s of placement stages and 7,292 s from the clock tree to GDS on 8 threads with other work sharing the machine; in run 017, 4,283 s from GDS for the recovery, the views, both sign-off runs and the scripts; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `--release` applies the release bars and compares with that record, never both in one run) |
+| `make ci` | the test command: the flow through detailed placement, the early sign-off and the floorplan check, and beside them the lock, design, bench, coverage and mutant checks, `bench-large-reference`, `unit-front-regs` and `unit-front-regs-reset`; every step runs and the last line counts them (commit a5a30bc in a clean clone with an empty HOME: 8 passed, 2,448 s, beside two sign-off runs; about 20 minutes on an idle machine before the new steps, commit e7379ee) |
+| `make eco` | the timing ECO on the routed database: cells of every path below a 3 ps setup margin, slew drivers, hold captures and clock buffers of hold misses swapped to another Vt of the same layout on extracted parasitics, applied to the routed database in a session of its own; no wire changes (run 018: 152 cells of paths below the margin and 20 slew drivers, no clock buffer) |
 | `make recover`, `recover-gds` | the leakage-recovery ECO on the closed database, which writes the level `obmc_eco`, and its GDS |
 | `make vt-mix-recovered` (with `-bad`), `scan-shift-recovered` | Vt limits and scan flush of the recovered database |
 | `make model` | the Murphi models, with the configurations that must fail |
