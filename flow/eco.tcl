@@ -109,14 +109,23 @@ set count [llength [$block getInsts]]
 set eco_rounds 8
 swap_paths_to_slvt $eco_rounds 2000
 
+# Pins over their slew limit, from the slew report, one per line
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set names {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} { lappend names $name }
+    }
+    return $names
+}
+
 # Slew misses: the driver of each net with a pin over its limit goes to SLVT where the layout is the
-# same. The pins come from the slew report, one per line.
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set text [sta::redirect_string_end]
+# same. A net whose driver is SLVT already needs a new buffer, which this stage can't place, so the
+# misses left are counted for the summary.
 set drivers 0
-foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+foreach name [slew_violators] {
     set pin [get_pins -quiet $name]
     if {![llength $pin]} continue
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
@@ -129,7 +138,8 @@ foreach line [split $text "\n"] {
         incr drivers
     }
 }
-puts "eco: $drivers drivers of slew misses to SLVT"
+set slew_left [llength [slew_violators]]
+puts "eco: $drivers drivers of slew misses to SLVT, $slew_left pins still over their slew limit"
 
 # Hold misses at FF: the register that captures one takes the flavour of its layout with the most
 # hold slack that leaves its setup met at SS.
@@ -289,6 +299,7 @@ stage_report eco.swapped
 set handle [open $report_dir/eco.summary.rpt w]
 puts $handle "cells swapped to a flavour of the same layout: [tcl::mathop::+ 0 {*}[dict values $swaps]]"
 puts $handle "drivers of slew misses swapped: $drivers"
+puts $handle "pins still over their slew limit: $slew_left"
 puts $handle "clock buffers swapped for hold: $clock_swaps"
 dict for {pair number} $swaps { puts $handle "$pair $number" }
 close $handle
