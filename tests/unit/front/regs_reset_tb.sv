@@ -31,6 +31,12 @@ module regs_reset_tb;
   localparam int MAX_SETS = 8192;
   localparam int PRINT_LIMIT = 60;
 
+  // Resets sampled at most MARGIN_LEAD ps before a capture
+  localparam int MARGIN_TRIALS = 64;
+  localparam int MARGIN_LEAD = 48;
+  localparam int MARGIN_ATTEMPTS = 5000;
+  localparam int REQUEST_BUCKETS = 64;
+
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
   localparam logic [11:0] ADDRESS_CFG_READY = 12'h008;
   localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
@@ -315,6 +321,22 @@ module regs_reset_tb;
       if (edges > 4 * HCLOCK_PERIOD) $fatal(1, "no clk edge has phase %0d for hclk edge %0d", phase, edge_number);
     end while (request_phase($time, edge_number) != phase);
     #100;
+    raise_request();
+  endtask
+
+  // As frame_start, but the request falls in the given 64th of the hclk period
+  task automatic frame_start_at(int bucket);
+    int edges = 0;
+    do begin
+      @(posedge clk);
+      edges++;
+      if (edges > 4 * HCLOCK_PERIOD) $fatal(1, "no clk edge puts the request in bucket %0d", bucket);
+    end while (int'(($time + 100 - HCLOCK_START) % HCLOCK_PERIOD) * REQUEST_BUCKETS / HCLOCK_PERIOD != bucket);
+    #100;
+    raise_request();
+  endtask
+
+  task automatic raise_request();
     frame_count++;
     copy_frame = frame_count;
     make_set(frame_count);
@@ -687,6 +709,72 @@ module regs_reset_tb;
     reset_allowed = 1'b1;
   endtask
 
+  // A reset that the interface does not allow, sampled at most MARGIN_LEAD ps
+  // before a capture, which is known one clk period ahead when cfg_ack_clk
+  // rises. A copy with no hclk edge that close runs without a reset. With a
+  // crossing delay near its bound, the drop of cfg_ack then reaches
+  // u_cfg_ack_sync around the first clk edge after the capture.
+  int margin_resets = 0;
+  int margin_lead_low = MARGIN_LEAD;
+  int margin_lead_high = 0;
+  int margin_late_drops = 0;
+
+  task automatic margin_trial(string sweep, int bucket, output bit hit);
+    bit seen;
+    bit captured = 1'b0;
+    int waited = 0;
+    int frame = frame_count + 1;
+    hit = 1'b0;
+    begin_trial(sweep, $sformatf("request bucket %0d, no reset", bucket));
+    offer(frame, seen);
+    if (seen) begin
+      frame_start_at(bucket);
+      while (!captured && waited < COPY_LIMIT) begin
+        @(posedge clk);
+        #1;
+        waited++;
+        if (dut.cfg_capture) begin
+          longint capture_edge = $time - 1 + CLOCK_PERIOD;
+          longint reset_edge = $time + hclk_lead($time);
+          captured = 1'b1;
+          if (reset_edge <= capture_edge && capture_edge - reset_edge <= MARGIN_LEAD) begin
+            int lead = int'(capture_edge - reset_edge);
+            hit = 1'b1;
+            margin_resets++;
+            if (lead < margin_lead_low) margin_lead_low = lead;
+            if (lead > margin_lead_high) margin_lead_high = lead;
+            trial_name = $sformatf("%s, request bucket %0d, reset %0d ps before the capture", sweep, bucket, lead);
+            reset_allowed = 1'b0;
+            ready_before_reset = 1'b1;
+            hresetn <= 1'b0;
+
+            // First stage after the first and second clk edges after the capture
+            fork
+              begin
+                #(2 * CLOCK_PERIOD);
+                if (dut.u_cfg_ack_sync.first_stage) margin_late_drops++;
+                #(CLOCK_PERIOD);
+                check(!dut.u_cfg_ack_sync.first_stage, "u_cfg_ack_sync had not taken the drop two clk edges after the capture");
+              end
+            join_none
+            repeat (RESET_CYCLES) @(posedge hclk);
+            #200;
+            hresetn <= 1'b1;
+          end
+        end
+      end
+      check(captured, $sformatf("no capture within %0d clk cycles of the request", COPY_LIMIT));
+      if (hit) begin
+        after_slave_reset();
+        later_frames(frame);
+      end else begin
+        wait_frame(frame, seen);
+      end
+    end
+    if (hit || trial_failures != 0) end_trial(sweep);
+    reset_allowed = 1'b1;
+  endtask
+
   // The copy finishes, software reads CFG_READY as 0, and resets the slave some cycles later
   task automatic finished_trial(string sweep, int phase, int delay);
     bit seen;
@@ -789,6 +877,29 @@ module regs_reset_tb;
 
     for (int edge_number = 1; edge_number <= SWEEP_CYCLES; edge_number++) begin
       for (int phase = 0; phase < CLOCK_PHASES; phase++) forbidden_trial("not halted, CFG_READY 1, not allowed", phase, edge_number);
+    end
+
+    // Every eighth pass over the hclk period tries each request bucket, and
+    // the passes between repeat only those that have met a reset
+    begin
+      int bucket_hits [REQUEST_BUCKETS];
+      int attempts = 0;
+      int pass = 0;
+      bit hit;
+      while (margin_resets < MARGIN_TRIALS && attempts < MARGIN_ATTEMPTS) begin
+        for (int bucket = 0; bucket < REQUEST_BUCKETS && margin_resets < MARGIN_TRIALS; bucket++) begin
+          if (pass % 8 == 0 || bucket_hits[bucket] > 0) begin
+            margin_trial("not halted, CFG_READY 1, reset just before a capture", bucket, hit);
+            attempts++;
+            if (hit) bucket_hits[bucket]++;
+          end
+        end
+        pass++;
+      end
+      trial_name = "stimulus";
+      check(margin_resets >= MARGIN_TRIALS, $sformatf("%0d of %0d copies met a reset at most %0d ps before the capture", margin_resets, attempts, MARGIN_LEAD));
+      $display("%0d copies of %0d met a reset %0d to %0d ps before the capture. In %0d of them the drop reached the first stage only at the second clk edge after the capture.",
+               margin_resets, attempts, margin_lead_low, margin_lead_high, margin_late_drops);
     end
 
     for (int clocks = 11; clocks <= 16; clocks++) begin
