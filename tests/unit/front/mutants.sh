@@ -5,12 +5,17 @@ set -u
 build=${FRONT_BUILD:-build/front}/mutants
 jobs=${FRONT_JOBS:-2}
 limit=${FRONT_TIMEOUT:-600}
+seeds=${FRONT_SEEDS:-1 2 3 4}
+pattern=${FRONT_MUTANTS:-*}
 survived=0
 killed=0
 
+# The bench is the unit's own testbench, or regs_reset_delay for the slave reset test
+# with the crossing delay model, which runs once per seed
 mutant() {
-  local name=$1 unit=$2 from=$3 to=$4
+  local name=$1 unit=$2 from=$3 to=$4 bench=${5:-${2}_tb}
   local dir=$build/$name
+  [[ $name == $pattern ]] || return 0
   rm -rf "$dir"
   mkdir -p "$dir/rtl"
   cp rtl/*.sv "$dir/rtl/"
@@ -22,24 +27,40 @@ if text.count(old) != 1:
     sys.exit(1)
 open(path, "w").write(text.replace(old, new))
 PY
-  local sources
-  if [ "$unit" = scanner ]; then
-    sources="$dir/rtl/obmc_pkg.sv $dir/rtl/obmc_scanner.sv $dir/rtl/obmc_sync.sv $dir/rtl/obmc_clock_gate.sv $dir/rtl/obmc_sram_256x64.sv tb/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv tests/unit/front/scanner_tb.sv"
-  else
-    sources="$dir/rtl/obmc_regs.sv $dir/rtl/obmc_sync.sv $dir/rtl/obmc_clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.sv tests/unit/front/regs_tb.sv"
-  fi
+  local sources top=$bench runs=("")
+  case $bench in
+    scanner_tb)
+      sources="$dir/rtl/obmc_pkg.sv $dir/rtl/obmc_scanner.sv $dir/rtl/obmc_sync.sv $dir/rtl/obmc_clock_gate.sv $dir/rtl/obmc_sram_256x64.sv tb/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv tests/unit/front/scanner_tb.sv"
+      ;;
+    regs_tb)
+      sources="$dir/rtl/obmc_regs.sv $dir/rtl/obmc_sync.sv $dir/rtl/obmc_clock_gate.sv tb/models/ICGx2_ASAP7_75t_R.sv tests/unit/front/regs_tb.sv"
+      ;;
+    regs_reset_delay)
+      top=regs_reset_tb
+      sources="$dir/rtl/obmc_regs.sv $dir/rtl/obmc_clock_gate.sv tests/unit/front/obmc_sync_delay.sv tb/models/ICGx2_ASAP7_75t_R.sv tests/unit/front/regs_reset_tb.sv"
+      runs=()
+      for seed in $seeds; do runs+=("+sdc=constraints/common.sdc +seed=$seed"); done
+      ;;
+    *)
+      echo "ERROR $name: no bench $bench"
+      exit 1
+      ;;
+  esac
   if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY \
-      --top-module "${unit}_tb" -Mdir "$dir/obj" -o tb $sources > "$dir/build.log" 2>&1; then
+      --top-module "$top" -Mdir "$dir/obj" -o tb $sources > "$dir/build.log" 2>&1; then
     echo "ERROR $name: does not build"
     exit 1
   fi
-  if timeout "$limit" "$dir/obj/tb" > "$dir/run.log" 2>&1; then
-    echo "SURVIVED $name"
-    survived=$((survived + 1))
-  else
-    echo "killed $name: $(grep -m1 -E 'FAIL|Fatal|timed out' "$dir/run.log")"
-    killed=$((killed + 1))
-  fi
+  local run
+  for run in "${runs[@]}"; do
+    if ! timeout "$limit" "$dir/obj/tb" $run > "$dir/run.log" 2>&1; then
+      echo "killed $name${run:+ ($run)}: $(grep -m1 -E 'FAIL|Fatal|timed out' "$dir/run.log")"
+      killed=$((killed + 1))
+      return 0
+    fi
+  done
+  echo "SURVIVED $name"
+  survived=$((survived + 1))
 }
 
 # Scanner
@@ -66,5 +87,10 @@ mutant halted regs "halted <= halt & fills_idle;" "halted <= halt;"
 mutant status_snapshot regs "assign snapshot_take = stat_req_clk & ~stat_ack;" "assign snapshot_take = 1'b1;"
 mutant held_request regs "assign copy_start = copy_req & ~cfg_req & ~cfg_ack_clk;" "assign copy_start = copy_req & ~cfg_req;"
 
+# Hold after a capture, against the crossing delay model
+mutant hold_two regs "(hold_count == 2'd3);" "(hold_count == 2'd1);" regs_reset_delay
+mutant hold_three regs "(hold_count == 2'd3);" "(hold_count == 2'd2);" regs_reset_delay
+
 echo "$killed killed, $survived survived"
+[ $((killed + survived)) -gt 0 ] || { echo "ERROR: no mutant matches $pattern"; exit 1; }
 [ "$survived" -eq 0 ]
