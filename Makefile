@@ -107,7 +107,7 @@ bench-signoff:
 # CI: the bench side runs beside the flow on its own cores, every step runs, and the closing line counts them.
 BENCH_CORES := 4
 CI_STEPS := placed early check-floorplan check-floorplan-bad
-CI_BENCH_STEPS := bench-signoff bench-large-reference unit-front-regs unit-front-regs-reset
+CI_BENCH_STEPS := bench-signoff bench-large-reference unit-front-regs unit-front-regs-reset unit-front-regs-reset-delay
 ci:
 	@mkdir -p $(LOGS); start=$$(date +%s); passed=0; failed=0; \
 	( for step in $(CI_BENCH_STEPS); do \

@@ -616,9 +616,14 @@ or before the capture edge. The drop then reaches the first stage of
 ``u_cfg_ack_sync`` within one ``clk`` period of the capture, which is the
 crossing's bound of 889 ps, so the first stage holds it from the second edge
 after the capture at the latest and ``cfg_ack_clk`` is low from the third.
-The four cycles of the hold cover that edge. When ``cfg_ack_clk`` falls during
-the hold, the core gives no ``copy_done``, keeps ``cfg_req`` up and captures
-again on the next acknowledge, which the slave gives only after software has
+The four cycles of the hold cover that edge.
+``make unit-front-regs-reset-delay`` checks this margin, and fails with a hold
+of three cycles. It runs the slave reset test with each synchronizer of the
+slave replaced by a model in which a change reaches the first stage up to its
+crossing's bound late, and is taken at that edge or the next when it arrives
+less than 40 ps before an edge. When ``cfg_ack_clk`` falls during the hold,
+the core gives no ``copy_done``, keeps ``cfg_req`` up and captures again on
+the next acknowledge, which the slave gives only after software has
 written the set and ``CFG_READY`` again. The blocks of the frame wait for
 ``copy_done``, so they never use a discarded capture. A slave reset after the
 hold but before the slave has seen ``cfg_req`` fall comes after a complete
