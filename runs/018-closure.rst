@@ -214,8 +214,11 @@ What is open or unchecked
 * The layout is not signed off (electrical, above).
 * The slave-reset hold rests on the 889 ps bound of the acknowledge's
   crossing and on the reasoning in the specification (Clocks, resets and
-  test). A hold of two cycles instead of four also passes the unit test,
-  because a zero-delay simulation cannot see that margin.
+  test). A hold of three cycles instead of four also passes the zero-delay
+  unit test, which cannot see that margin. (This record first said two
+  cycles. A hold of two cycles fails the zero-delay test with 13 misses.
+  Both shorter holds fail ``make unit-front-regs-reset-delay``, which came
+  after this run.)
 * A capture that the core discards stays in the configuration registers until
   the next copy. The blocks of the frame wait for ``copy_done``, but the AXI
   address pipeline reads ``cfg_base`` directly. This is safe only while no
