@@ -1674,7 +1674,9 @@ Each unit has its own test:
    * - register slave
      - AHB-Lite access, the configuration copy, the status loop, halt, and each reset alone in every cycle of a crossing. Mutants of the RTL must make it fail
    * - register slave against a slave reset
-     - a slave reset at its minimum length on each of the first 24 ``hclk`` edges after a frame-start's request, at 16 phases against ``clk``, with the core halted, with the set not yet offered, and with ``CFG_READY`` at 1 (not allowed). Further trials reset the slave after a finished copy, around a halt, 11 to 16 ``clk`` cycles after a frame-start record and 40 ``hclk`` cycles after the request. Software follows the interface before and after each reset. Every capture around an allowed reset, and every copy that the core keeps after any reset, must be a set that software offered, taken while the staging registers are stable from one ``hclk`` period before the edge to one ``clk`` period after it. After an allowed reset each frame must get its own set, and no copy may hang (``make unit-front-regs-reset``)
+     - a slave reset at its minimum length on each of the first 24 ``hclk`` edges after a frame-start's request, at 16 phases against ``clk``, with the core halted, with the set not yet offered, and with ``CFG_READY`` at 1 (not allowed). Further trials reset the slave after a finished copy, around a halt, 11 to 16 ``clk`` cycles after a frame-start record and 40 ``hclk`` cycles after the request. Software follows the interface before and after each reset. Every capture around an allowed reset, and every copy that the core keeps after any reset, must be a set that software offered, taken while the staging registers are stable from one ``hclk`` period before the edge to one ``clk`` period after it. After an allowed reset each frame must get its own set, and no copy may hang. A further 64 resets fall at most 48 ps before a capture (``make unit-front-regs-reset``)
+   * - the same, with crossing delays
+     - the slave reset test with each ``obmc_sync`` of the slave replaced by a model that delays a change by up to the SDC bound of its crossing and takes a change that arrives less than 40 ps before an edge at that edge or the next, over four seeds. It fails with a hold of two or three cycles after a capture (``make unit-front-regs-reset-delay``, and ``make unit-front-mutants``)
    * - mode-info scanner
      - neighbor lists against a frame-level model of the neighbor rules of AV1 section 7.11.3.9, with mutants as for the register slave
    * - sequencer

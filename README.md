@@ -143,7 +143,7 @@ also needs `rumur` (Debian package).
 | Command | What it does |
 |---|---|
 | `make signoff` | the whole flow to GDS, the leakage recovery and the views, the whole sign-off run of both levels and, beside them, the project's own checks (outside CI; in run 018, 2,144 s of placement stages and 7,292 s from the clock tree to GDS on 8 threads with other work sharing the machine; in run 017, 4,283 s from GDS for the recovery, the views, both sign-off runs and the scripts; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `--release` applies the release bars and compares with that record, never both in one run) |
-| `make ci` | the test command: the flow through detailed placement, the early sign-off and the floorplan check, and beside them the lock, design, bench, coverage and mutant checks, `bench-large-reference`, `unit-front-regs` and `unit-front-regs-reset`; every step runs and the last line counts them (commit a5a30bc in a clean clone with an empty HOME: 8 passed, 2,448 s, beside two sign-off runs; about 20 minutes on an idle machine before the new steps, commit e7379ee) |
+| `make ci` | the test command: the flow through detailed placement, the early sign-off and the floorplan check, and beside them the lock, design, bench, coverage and mutant checks, `bench-large-reference`, `unit-front-regs`, `unit-front-regs-reset` and `unit-front-regs-reset-delay`; every step runs and the last line counts them (commit e0db408 in a clean clone with an empty HOME: 9 passed, 2,331 s, beside a layout run; about 20 minutes on an idle machine before the new steps, commit e7379ee) |
 | `make eco` | the timing ECO on the routed database: cells of every path below a 3 ps setup margin, slew drivers, hold captures and clock buffers of hold misses swapped to another Vt of the same layout on extracted parasitics, applied to the routed database in a session of its own; no wire changes (run 018: 152 cells of paths below the margin and 20 slew drivers, no clock buffer) |
 | `make recover`, `recover-gds` | the leakage-recovery ECO on the closed database, which writes the level `obmc_eco`, and its GDS |
 | `make vt-mix-recovered` (with `-bad`), `scan-shift-recovered` | Vt limits and scan flush of the recovered database |
@@ -151,7 +151,7 @@ also needs `rumur` (Debian package).
 | `make bench` | the twelve bench runs outside sign-off |
 | `make bench-lanes` | short bench runs at `LANES` = 2 and 8 |
 | `make bench-large-reference` | the `wide` and `tall` cases (references of 16,384 samples against 8,192-sample frames) at `LANES` = 2, 4 and 8 |
-| `make unit-refcache`, `unit-refcache-mutant`, `unit-sequencer`, `unit-datapath`, `unit-front`, `unit-predbuf` | unit tests (`unit-front` includes `unit-front-regs-reset`, a slave reset in every cycle and at 16 `clk` phases of a configuration copy, halted and not) |
+| `make unit-refcache`, `unit-refcache-mutant`, `unit-sequencer`, `unit-datapath`, `unit-front`, `unit-predbuf` | unit tests (`unit-front` includes `unit-front-regs-reset`, a slave reset in every cycle and at 16 `clk` phases of a configuration copy, halted and not, and `unit-front-regs-reset-delay`, the same with each synchronizer of the slave delayed up to its SDC bound) |
 | `make pipeline-check`, `pipeline-check-bad` | window latency and lookup checker at `LANES` = 2, 4 and 8, and its faulty copies |
 | `make scan-shift`, `xcheck` (with `-bad` runs) | scan flush and four-state reset check of a gate netlist (`GATE_NETLIST`, default the final one) |
 | `make utilization`, `clock-tree`, `vt-mix` (with `-bad` runs) | layout reports on a database (`REPORT_ODB`, default the final one) |
