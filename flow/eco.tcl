@@ -47,28 +47,53 @@ proc same_layout {a b} {
     return [expr {[llength [$a getMTerms]] == [llength [$b getMTerms]]}]
 }
 
+# Hold is read at every corner of the session. A launch register swapped to SLVT for setup broke hold
+# at SS on a scan hop whose capture clock came 67 ps later, while FF held (run 019, -4.6 ps).
+set hold_scenes {ss tt ff}
+
 # Cells of every path below the setup margin, and the register that launches it, to SLVT where the SLVT
-# cell has the same layout. A round that breaks hold at FF takes back the swaps on the paths that miss.
-proc path_cells {delay scene paths {margin 0}} {
+# cell has the same layout. A round that breaks hold takes back the swaps on the paths that miss, and
+# a cell taken back is not swapped again.
+proc path_cells {delay scenes paths {margin 0}} {
     set names {}
-    foreach path [find_timing_paths -path_delay $delay -scenes $scene -slack_max $margin -group_path_count $paths -endpoint_path_count 1] {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[sta::object_type $pin] eq "Pin"} { lappend names [get_full_name [get_cells -of_objects $pin]] }
+    foreach scene $scenes {
+        foreach path [find_timing_paths -path_delay $delay -scenes $scene -slack_max $margin -group_path_count $paths -endpoint_path_count 1] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[sta::object_type $pin] eq "Pin"} { lappend names [get_full_name [get_cells -of_objects $pin]] }
+            }
         }
     }
     return [lsort -unique $names]
 }
 
+# The path with the least hold slack into a pin, over the corners
+proc worst_hold_path {pin} {
+    global hold_scenes
+    set worst ""
+    foreach scene $hold_scenes {
+        set path [lindex [find_timing_paths -to $pin -path_delay min -scenes $scene] 0]
+        if {$path eq ""} continue
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
+    }
+    return $worst
+}
+
+proc hold_at {pin} {
+    get_property [worst_hold_path $pin] slack
+}
+
 # The cell names of all paths are read before the first swap, because a swap deletes the paths found.
 proc swap_paths_to_slvt {rounds paths} {
-    global block eco_setup_margin
+    global block eco_setup_margin hold_scenes
     set db [ord::get_db]
     set swapped [dict create]
+    set barred [dict create]
     for {set round 1} {$round <= $rounds} {incr round} {
         set changes 0
         foreach name [path_cells max ss $paths $eco_setup_margin] {
             set inst [sta::sta_to_db_inst [get_cells $name]]
+            if {[dict exists $barred [$inst getName]]} continue
             set master [$inst getMaster]
             if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base vt]} continue
             set faster [$db findMaster ${base}_ASAP7_75t_SL]
@@ -78,11 +103,12 @@ proc swap_paths_to_slvt {rounds paths} {
             incr changes
         }
         set taken_back 0
-        foreach name [path_cells min ff $paths] {
+        foreach name [path_cells min $hold_scenes $paths] {
             set inst [sta::sta_to_db_inst [get_cells $name]]
             if {![dict exists $swapped [$inst getName]]} continue
             $inst swapMaster [dict get $swapped [$inst getName]]
             dict unset swapped [$inst getName]
+            dict set barred [$inst getName] 1
             incr taken_back
         }
         puts "eco round $round: $changes swaps to SLVT, $taken_back taken back for hold, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps"
@@ -141,14 +167,20 @@ foreach name [slew_violators] {
 set slew_left [llength [slew_violators]]
 puts "eco: $drivers drivers of slew misses to SLVT, $slew_left pins still over their slew limit"
 
-# Hold misses at FF: the register that captures one takes the flavour of its layout with the most
-# hold slack that leaves its setup met at SS.
+# Hold misses: the register that captures one takes the flavour of its layout with the most hold
+# slack over the corners that leaves its setup met at SS.
 # A path found before a swap is not read after it, because the swap deletes it.
 set captures 0
-set ends {}
-foreach path [find_timing_paths -path_delay min -scenes ff -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+set worst_end [dict create]
+foreach scene $hold_scenes {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+        set name [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {![dict exists $worst_end $name] || $slack < [dict get $worst_end $name]} { dict set worst_end $name $slack }
+    }
 }
+set ends {}
+dict for {name slack} $worst_end { lappend ends [list $name $slack] }
 foreach end $ends {
     lassign $end name best_slack
     set pin [get_pins $name]
@@ -159,7 +191,7 @@ foreach end $ends {
         set master [$db findMaster ${base}_ASAP7_75t_$flavour]
         if {$master eq "NULL" || ![same_layout [$inst getMaster] $master]} continue
         $inst swapMaster $master
-        set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min -scenes ff] 0] slack]
+        set hold [hold_at $pin]
         set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -scenes ss] 0] slack]
         if {$setup >= 0 && $hold > $best_slack} {
             set best $master
@@ -168,7 +200,7 @@ foreach end $ends {
     }
     $inst swapMaster $best
     incr captures
-    puts "eco: [$inst getName] captures a hold miss, kept as [$best getName], hold $best_slack ps at FF"
+    puts "eco: [$inst getName] captures a hold miss, kept as [$best getName], hold $best_slack ps"
 }
 
 # Buffers and gates from a register's clock pin back to the port, nearest first
@@ -214,13 +246,9 @@ proc feeds_sram_clock {inst} {
     return 0
 }
 
-proc hold_at {pin scene} {
-    get_property [lindex [find_timing_paths -to $pin -path_delay min -scenes $scene] 0] slack
-}
-
 proc seconds_to_ps {seconds} { expr {$seconds * 1e12} }
 
-# Hold misses left at FF: the clock buffers that only one side of the path passes through. A buffer
+# Hold misses left: the clock buffers that only one side of the path passes through. A buffer
 # on the launch side can go to RVT and one on the capture side to SLVT, where the layout is the same.
 # Each round keeps the one swap that helps the miss most, provided that the worst hold and the hold
 # TNS of the design get no worse and the worst setup stays above the floor (or where it was, if lower).
@@ -232,7 +260,7 @@ proc hold_by_clock_vt {ends setup_floor} {
     foreach end $ends {
         set pin [get_pins [lindex $end 0]]
         while 1 {
-            set path [lindex [find_timing_paths -to $pin -path_delay min -scenes ff] 0]
+            set path [worst_hold_path $pin]
             set slack [get_property $path slack]
             set start [get_property $path startpoint]
             if {$slack >= 0} break
@@ -253,7 +281,7 @@ proc hold_by_clock_vt {ends setup_floor} {
                 set other [$db findMaster ${base}_ASAP7_75t_$flavour]
                 if {$other eq "NULL" || ![same_layout $master $other] || [feeds_sram_clock $inst]} continue
                 $inst swapMaster $other
-                set new [hold_at $pin ff]
+                set new [hold_at $pin]
                 if {$new > $best_slack && [seconds_to_ps [sta::worst_slack_cmd min]] >= $worst_hold
                     && [seconds_to_ps [sta::total_negative_slack_cmd min]] >= $hold_tns && [seconds_to_ps [sta::worst_slack_cmd max]] >= $floor} {
                     set best [list $inst $other]
@@ -263,7 +291,7 @@ proc hold_by_clock_vt {ends setup_floor} {
             }
             if {$best eq ""} break
             lassign $best inst other
-            puts "eco: [$inst getName] to [$other getName] for [get_full_name $pin], hold [format %.1f $best_slack] ps at FF"
+            puts "eco: [$inst getName] to [$other getName] for [get_full_name $pin], hold [format %.1f $best_slack] ps"
             $inst swapMaster $other
             lappend kept [$inst getName]
         }
