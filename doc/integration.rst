@@ -6,7 +6,7 @@ Integration of the OBMC blender
 copies use the same views. The ports and their behaviour are specified in the
 Interface of the OBMC blender, and the inside of the block in the OBMC blender
 specification. Timing, drop and power figures and the views are from run
-017, the ``make signoff`` of both levels from a clean checkout (with ``make
+019, the ``make signoff`` of both levels from a clean checkout (with ``make
 views`` and ``make views-check`` on the recovered database).
 
 Views
@@ -157,11 +157,11 @@ measured the block's drop with the supply entering there (OBMC blender
 specification, Power grid). The M8 straps are joined to M9 inside the block,
 and the abstract gives them as pins so that the top can join them too and keeps
 its own wires off them. The block's share of the static drop budget is 2% of
-0.7 V, 14 mV on each rail, measured from the M9 straps inward, and the release
-run 017 measured 0.88% (6.17 mV) on VDD and 0.94% (6.55 mV) on VSS for the
+0.7 V, 14 mV on each rail, measured from the M9 straps inward, and sign-off of
+run 019 measured 1.09% (7.66 mV) on VDD and 1.04% (7.28 mV) on VSS for the
 recovered block. The drop of the top's own grid up to the M9 straps comes on
 top of the block's share. The same run put the recovered block's power on the
-workload at TT at 74.98 mW (12.21 mW of it clock and 1.28 mW leakage), so two
+workload at TT at 75.10 mW (12.30 mW of it clock and 1.27 mW leakage), so two
 copies draw about 150 mW.
 
 Clocks and resets
@@ -311,11 +311,11 @@ ways:
   views are written without a driving cell.
 * A clock-to-output table takes the load on the output driver alone and leaves
   out the output net's own wire. Against the block's own timing it read up to
-  1.6 ps early at SS and 1.1 ps early at FF (run 017, ``axi_rready``).
+  1.5 ps early at SS and 1.0 ps early at FF (run 019, ``ahb_hrdata``).
 * The FF view gives the fast corner's clock to output, so hold at the top is
   checked with it.
 
-The SRAMs have only a typical view. In run 017 no port arc's worst path passes
+The SRAMs have only a typical view. In run 019 no port arc's worst path passes
 an SRAM (``make views-check`` counts them), so the SS and FF views do not rest
 on it. The power and drop figures above and the block's internal timing of
 SRAM paths do, and are estimates.
@@ -323,12 +323,16 @@ SRAM paths do, and are estimates.
 Status
 ------
 
-Both levels pass sign-off in run 017, the closed block ``obmc`` and the
+Both levels pass sign-off in run 019, the closed block ``obmc`` and the
 recovered ``obmc_eco`` that these views come from, and every check of the
 project's own passes with them, so the block is signed off. Setup and hold are
 met in both modes at SS, TT and FF, and the electrical checks, clocks,
 routing, DRC, LVS and IR drop pass. Release 1.0 (Release notes, OBMC blender
-1.0) came before two changes that leave the ports as they were: every
-output row now has its own window read, so rows of upscaled references meet
-the 16-cycle limit, and the SRAM clocks lead their drivers by 27 to 42 ps at
-SS. The views of this checkout replace those of 1.0.
+1.0) came before changes that leave the ports as they were. Every output row
+now has its own window read, so rows of upscaled references meet the 16-cycle
+limit. The SRAM clocks lead their drivers by 24.7 to 53.7 ps at SS. References
+up to 16,384 samples wide or high are read right. A halted core gives no
+configuration acknowledge, so a frame-start's copy waits while the core is
+halted, and software follows the interface's rules for a reset of the register
+slave (Interface, Resets and Configuration set). The views of this checkout
+replace those of 1.0.

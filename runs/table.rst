@@ -223,3 +223,21 @@ before the tree. Hold before the tree is not a target.
      - 0
      - 0 markers, passes
      - 29,361 (65%)
+   * - 019
+     - clean build from synthesis, RTL of run 018, electrical repair with a 15% slew margin (d0bc534) (runs/019-closure.rst)
+     - global route and repair
+     - -26.3 (SS, global route)
+     - -106.3
+     - +17.3 (SS), +9.9 (FF)
+     - 0
+     - not run
+     - 29,374 (65%)
+   * - 019 signoff
+     - run 019 routed; ECO (first pass broke hold at SS, mended in 3010733 and run again), leakage recovery, views; ``make signoff SIGNOFF_FLAGS=--record``
+     - GDS of both levels; ``obmc`` and ``obmc_eco`` SIGNOFF PASS; every project script passes
+     - +3.1 (SS, sign-off); +3.4 after recovery
+     - 0
+     - +7.0 (SS), +9.5 (TT), +4.3 (FF)
+     - 0
+     - 0 markers, passes
+     - 29,374 (65%)

@@ -9,22 +9,22 @@ lanes, and blends them into the held prediction. It is hardened as one flat
 ASAP7 macro at 1.125 GHz with nine SRAMs. Both pipes of the decoder use the
 same macro.
 
-<img src="runs/018/routed.png" width="640" alt="routed obmc, M2 to M7: SRAM columns along the north edge, M7 power straps">
+<img src="runs/019/routed.png" width="640" alt="routed obmc, M2 to M7: SRAM columns along the north edge, M7 power straps">
 
-Routed block (run 018, M2 to M7 drawn): 421.8 x 106.9 um core, 65%
+Routed block (run 019, M2 to M7 drawn): 421.8 x 106.9 um core, 65%
 utilization, SRAM columns along the north edge, the register slave and
 scanner at the west end, the buffer SRAMs at the east end. The placement
 picture is runs/placed.png.
 
 ## Targets
 
-Figures are from run 018: `make gds` from synthesis in a clean clone whose
-files under rtl/ are those of commit 6f52c1a, then `make signoff
-SIGNOFF_FLAGS=--record` at commit 6f52c1a (runs/018-closure.rst). `obmc` is
-the closed block, and `obmc_eco` the same layout after the leakage-recovery
-ECO. runs/signoff.csv holds the figures that both levels recorded. The
-layout is not signed off: sign-off fails on slew at the clock gates'
-scan-enable pins (Status).
+Figures are from run 019: `make signoff SIGNOFF_FLAGS=--record` from
+synthesis in a clean clone at commit 07cd05b, stopped at GDS and started
+again at commit 3010733 after a mend of the timing ECO, with the stages up
+to detailed route kept by their content stamps (runs/019-closure.rst). The
+files under rtl/ are those of main. `obmc` is the closed block, and
+`obmc_eco` the same layout after the leakage-recovery ECO. runs/signoff.csv
+holds the figures that both levels recorded. Both levels are signed off.
 
 | Target | Limit | `obmc` | `obmc_eco` |
 |---|---|---|---|
@@ -32,55 +32,63 @@ scan-enable pins (Status).
 | Lone 64x64 unit (reported, no limit) | | 2,517 cycles | same RTL |
 | Window read to blended write | 16 cycles | 13 edges at `LANES` 2, 4 and 8, for every emitting step, refresh steps of references down to 1:16 and references of 16,384 samples included (`make pipeline-check`) | same RTL |
 | Tag lookup and hit decision | 1 cycle | every answer in the next cycle, against a shadow tag table (`make pipeline-check`) | same RTL |
-| Setup, func, after routing | 0 ps | +6.7 ps at SS, +124.4 at TT, +173.9 at FF; TNS 0 | +4.4 ps at SS, +105.2 at TT, +159.3 at FF; TNS 0 |
-| Hold, func, after routing | 0 ps | +20.3 ps at SS, +11.6 at TT, +3.8 at FF | the same |
-| Setup and hold, shift, after routing | 0 ps | setup +605.7 ps at SS, +707.2 at TT, +761.3 at FF; hold as in func | the same |
-| `rst_n` bound | 889 ps | +33.8 ps at SS | +25.9 ps at SS |
-| Clock pin slew at TT | 60 ps | 40.2 ps | 40.2 ps |
-| clk skew and mean arrival (sign-off) | reported | 93.2 ps; 336.7 / 253.9 / 207.8 ps at SS / TT / FF | same tree |
-| Port register spread at SS | 44.45 ps | 38.6 ps | same tree |
-| Slew and capacitance | Liberty and SDC | **fail**: slew over 320 ps on 32 pins at SS, 38 at TT and 65 at FF, worst 330.1 / 337.1 / 351.0 ps, all on three scan-enable nets of the clock gates; capacitance passes | **fail**: the same pins |
+| Setup, func, after routing | 0 ps | +3.1 ps at SS, +114.2 at TT, +169.3 at FF; TNS 0 | +3.4 ps at SS, +102.1 at TT, +154.9 at FF; TNS 0 |
+| Hold, func, after routing | 0 ps | +7.0 ps at SS, +9.5 at TT, +4.3 at FF | +17.9 ps at SS, +10.4 at TT, +4.3 at FF |
+| Setup and hold, shift, after routing | 0 ps | setup +621.9 ps at SS, +717.6 at TT, +767.7 at FF; hold as in func | the same as `obmc` |
+| `rst_n` bound | 889 ps | +19.6 ps at SS | +11.7 ps at SS |
+| Clock pin slew at TT | 60 ps | 39.3 ps | 39.3 ps |
+| clk skew and mean arrival (sign-off) | reported | 85.0 ps; 350.1 / 262.0 / 212.4 ps at SS / TT / FF | same tree |
+| Port register spread at SS | 44.45 ps | 34.0 ps | same tree |
+| Slew and capacitance | Liberty and SDC | worst slew 304.5 / 303.4 / 319.5 ps at SS / TT / FF against 320; capacitance 17.2 / 18.1 / 19.3 fF against 23.04 | worst slew 317.3 / 302.2 / 318.1 ps; capacitance as `obmc` |
 | Router markers, DRC, LVS | 0, no class beyond a stock block's | 0, pass, pass | 0, pass, pass |
-| Power on the workload at TT (reported) | | 75.91 mW (clock 12.30, leakage 1.45) | 75.06 mW (leakage 1.26) |
-| Static IR drop, worst rail | 2% | 1.09% (7.65 mV) | 1.08% (7.57 mV) |
-| Utilization (specification's definition) | 70% | 64.70% (`make utilization`) | same placement |
-| SLVT cells | at most 32% after recovery | 16.89% (closure spends it freely) | 1.87% (`make recover`) |
-| RVT cells | at least 35% after recovery | 71.82% | 82.95% |
-| Standard-cell leakage at SS / TT | reported | 1.855 / 0.247 mW | 0.926 / 0.091 mW (-50.1%, -63.0%) (`make recover`) |
-| SRAM clock lead on its drivers at SS | 20 to 60 ps (specification) | 32.1 to 52.3 ps on all nine SRAMs (`make clock-tree`, global-route parasitics) | same clock tree |
+| Power on the workload at TT (reported) | | 75.92 mW (clock 12.30, leakage 1.44) | 75.10 mW (leakage 1.27) |
+| Static IR drop, worst rail | 2% | 1.10% (7.73 mV) | 1.09% (7.66 mV) |
+| Utilization (specification's definition) | 70% | 64.73% (`make utilization`) | same placement |
+| SLVT cells | at most 32% after recovery | 16.82% (closure spends it freely) | 2.17% (`make recover`) |
+| RVT cells | at least 35% after recovery | 71.87% | 82.59% |
+| Standard-cell leakage at SS / TT | reported | 1.849 / 0.246 mW | 0.939 / 0.093 mW (-49.2%, -62.0%) (`make recover`) |
+| SRAM clock lead on its drivers at SS | 20 to 60 ps (specification) | 24.7 to 53.7 ps on all nine SRAMs (`make clock-tree`, global-route parasitics) | same clock tree |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 18 of 20 control (90%) | the same |
 | Coverage | 90% lines and branches | 99.38%, 98.96% | the same |
 
 ## Status
 
-The RTL now holds every position in a reference in 14 bits of row and 9 bits
-of line column, so references up to 16,384 samples wide or high read the
-right lines, and a reset of the register slave alone can no longer give a
-frame a set that software did not offer. The new layout of that RTL (run 018)
-is **not signed off**:
+The RTL holds every position in a reference in 14 bits of row and 9 bits of
+line column, so references up to 16,384 samples wide or high read the right
+lines, and a reset of the register slave alone can no longer give a frame a
+set that software did not offer. The layout of that RTL from run 019 is
+**signed off** at both levels, and every project script passed inside the
+same `make signoff`:
 
-* `SIGNOFF FAIL obmc: 27 passed; failed: electrical`. Every other check
-  passed, with setup +6.7 ps at SS and hold +3.8 ps at FF. The failure is
-  slew on three scan-enable nets that drive the clock gates' `SE` pins
-  (fanout 89, 61 and 36). Their drivers are already SLVT buffers (BUFx24
-  and BUFx16f), so no Vt swap of the ECO can mend them. Electrical repair had
-  buffered them on estimated parasitics, and the routed wires took the far
-  pins over the limit. The flow now keeps a 15% slew margin in electrical
-  repair from the clock tree on (commit d0bc534). That flow has not been
-  run yet, and signoff/pending lists the item until it is.
-* `SIGNOFF FAIL obmc_eco: 29 passed; failed: electrical`, on the same pins.
-  The recovered level meets the Vt mix with 1.87% SLVT and 82.95% RVT.
-* Inside `make signoff`, `scan-shift`, `xcheck`, their `-bad` runs and
-  `scan-shift-recovered` stopped on two clock gates that the ECO had swapped
-  to SLVT, for want of a model of that flavour. The gate-level build now
-  makes the L and SL models from the kit's R model (commit 5b6343c). Run
-  again with that commit on run 018's netlists, all five pass, and each
-  `-bad` run fails as it must. Every other script passed inside the run.
+* `SIGNOFF PASS obmc: 28 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults, record`
+* `SIGNOFF PASS obmc_eco: 30 passed; not applicable: antenna, levels,
+  faults, record`, with 2.17% SLVT and 82.59% RVT after recovery.
 
-Run 017, the last signed-off layout, is of the RTL before these mends
-(commit 01cf62b, runs/017-closure.rst). Its figures no longer describe the
-design. No ECO or metal-change script of run 017's layout lies outside the
-flow, because every fix of that run went into the flow's own stages.
+Some margins are thin. Setup at SS holds by +3.1 ps (`obmc`) and +3.4 ps
+(`obmc_eco`), and hold at FF by +4.3 ps at both levels. The worst slew is
+319.5 ps at FF on `obmc` and 317.3 ps at SS on `obmc_eco`, against 320 ps.
+Electrical repair keeps a 15% margin on global-route parasitics, but the
+worst pins are not the clock gates' scan-enable pins that failed in run 018,
+and this margin is not enough at FF. signoff/pending is empty.
+
+Runs 017 and 018 are of earlier states (runs/017-closure.rst,
+runs/018-closure.rst), and their figures no longer describe the design. No
+ECO or metal-change script of either layout lies outside the flow, because
+every fix went into the flow's own stages.
+
+What changed in run 019:
+
+* Electrical repair keeps a 15% slew margin at the clock tree and at global
+  route (commit d0bc534). Run 018 had failed sign-off on slew at 32 to 65
+  clock-gate `SE` pins, worst 351.0 ps at FF.
+* The timing ECO reads hold at SS, TT and FF. Its first pass in run 019 had
+  swapped a register to SLVT that starts a scan hop to a later clock, and
+  broke hold at SS by 4.6 ps, which the ECO did not see at FF (commit
+  3010733).
+* `make unit-front-regs-reset-delay` runs the slave reset test with each
+  synchronizer of the slave delayed up to its SDC bound, and fails with a
+  hold of two or three cycles after a capture instead of four.
 
 What changed in run 018:
 
@@ -142,9 +150,9 @@ also needs `rumur` (Debian package).
 
 | Command | What it does |
 |---|---|
-| `make signoff` | the whole flow to GDS, the leakage recovery and the views, the whole sign-off run of both levels and, beside them, the project's own checks (outside CI; in run 018, 2,144 s of placement stages and 7,292 s from the clock tree to GDS on 8 threads with other work sharing the machine; in run 017, 4,283 s from GDS for the recovery, the views, both sign-off runs and the scripts; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `--release` applies the release bars and compares with that record, never both in one run) |
+| `make signoff` | the whole flow to GDS, the leakage recovery and the views, the whole sign-off run of both levels and, beside them, the project's own checks (outside CI; in run 019, 2,311 s from synthesis to placement and 6,967 s from the clock tree to GDS on 8 threads, with a CI run beside it for part of the time, and 7,161 s from GDS for the recovery, the views, both sign-off runs and the scripts; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `--release` applies the release bars and compares with that record, never both in one run) |
 | `make ci` | the test command: the flow through detailed placement, the early sign-off and the floorplan check, and beside them the lock, design, bench, coverage and mutant checks, `bench-large-reference`, `unit-front-regs`, `unit-front-regs-reset` and `unit-front-regs-reset-delay`; every step runs and the last line counts them (commit e0db408 in a clean clone with an empty HOME: 9 passed, 2,331 s, beside a layout run; about 20 minutes on an idle machine before the new steps, commit e7379ee) |
-| `make eco` | the timing ECO on the routed database: cells of every path below a 3 ps setup margin, slew drivers, hold captures and clock buffers of hold misses swapped to another Vt of the same layout on extracted parasitics, applied to the routed database in a session of its own; no wire changes (run 018: 152 cells of paths below the margin and 20 slew drivers, no clock buffer) |
+| `make eco` | the timing ECO on the routed database: cells of every path below a 3 ps setup margin, slew drivers, hold captures and clock buffers of hold misses swapped to another Vt of the same layout on extracted parasitics, applied to the routed database in a session of its own; hold is read at SS, TT and FF; no wire changes (run 019: 104 cells of paths below the margin, one taken back for hold, and one slew driver, no clock buffer) |
 | `make recover`, `recover-gds` | the leakage-recovery ECO on the closed database, which writes the level `obmc_eco`, and its GDS |
 | `make vt-mix-recovered` (with `-bad`), `scan-shift-recovered` | Vt limits and scan flush of the recovered database |
 | `make model` | the Murphi models, with the configurations that must fail |
