@@ -34,7 +34,7 @@ holds the figures that both levels recorded. Both levels are signed off.
 | Tag lookup and hit decision | 1 cycle | every answer in the next cycle, against a shadow tag table (`make pipeline-check`) | same RTL |
 | Setup, func, after routing | 0 ps | +3.1 ps at SS, +114.2 at TT, +169.3 at FF; TNS 0 | +3.4 ps at SS, +102.1 at TT, +154.9 at FF; TNS 0 |
 | Hold, func, after routing | 0 ps | +7.0 ps at SS, +9.5 at TT, +4.3 at FF | +17.9 ps at SS, +10.4 at TT, +4.3 at FF |
-| Setup and hold, shift, after routing | 0 ps | setup +621.9 ps at SS, +717.6 at TT, +767.7 at FF; hold as in func | the same as `obmc` |
+| Setup and hold, shift, after routing | 0 ps | setup +621.9 ps at SS, +717.6 at TT, +767.7 at FF; hold as in func | setup as `obmc`; hold as in func |
 | `rst_n` bound | 889 ps | +19.6 ps at SS | +11.7 ps at SS |
 | Clock pin slew at TT | 60 ps | 39.3 ps | 39.3 ps |
 | clk skew and mean arrival (sign-off) | reported | 85.0 ps; 350.1 / 262.0 / 212.4 ps at SS / TT / FF | same tree |
