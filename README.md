@@ -151,7 +151,7 @@ also needs `rumur` (Debian package).
 | Command | What it does |
 |---|---|
 | `make signoff` | the whole flow to GDS, the leakage recovery and the views, the whole sign-off run of both levels and, beside them, the project's own checks (outside CI; in run 019, 2,311 s from synthesis to placement and 6,967 s from the clock tree to GDS on 8 threads, with a CI run beside it for part of the time, and 7,161 s from GDS for the recovery, the views, both sign-off runs and the scripts; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `--release` applies the release bars and compares with that record, never both in one run) |
-| `make ci` | the test command: the flow through detailed placement, the early sign-off and the floorplan check, and beside them the lock, design, bench, coverage and mutant checks, `bench-large-reference`, `unit-front-regs`, `unit-front-regs-reset` and `unit-front-regs-reset-delay`; every step runs and the last line counts them (commit e0db408 in a clean clone with an empty HOME: 9 passed, 2,331 s, beside a layout run; about 20 minutes on an idle machine before the new steps, commit e7379ee) |
+| `make ci` | the test command: the flow through detailed placement, the early sign-off and the floorplan check, and beside them the lock, design, bench, coverage and mutant checks, `bench-large-reference`, `unit-front-regs`, `unit-front-regs-reset` and `unit-front-regs-reset-delay`; every step runs and the last line counts them (commit c433cfe in a clean clone with an empty HOME: 9 passed, 2,481 s on an otherwise idle machine, most of it the global placement of the flow side; this is over the aim of about 20 minutes) |
 | `make eco` | the timing ECO on the routed database: cells of every path below a 3 ps setup margin, slew drivers, hold captures and clock buffers of hold misses swapped to another Vt of the same layout on extracted parasitics, applied to the routed database in a session of its own; hold is read at SS, TT and FF; no wire changes (run 019: 104 cells of paths below the margin, one taken back for hold, and one slew driver, no clock buffer) |
 | `make recover`, `recover-gds` | the leakage-recovery ECO on the closed database, which writes the level `obmc_eco`, and its GDS |
 | `make vt-mix-recovered` (with `-bad`), `scan-shift-recovered` | Vt limits and scan flush of the recovered database |
