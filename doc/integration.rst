@@ -233,7 +233,7 @@ The two resets are independent (Interface of the OBMC blender, Resets).
      - ``rst_n`` low
      - ``hresetn`` low
    * - ``cmd_ready``, ``mi_ready``, ``pred_ready``, ``out_valid``, ``axi_arvalid``, ``axi_rready``
-     - low from the second rising ``clk`` edge at which ``rst_n`` is sampled low. They rise on the third rising edge at which ``rst_n`` is sampled high, when the core leaves reset, so the first transfer can happen on the fourth
+     - low from the second rising ``clk`` edge at which ``rst_n`` is sampled low. ``cmd_ready``, ``mi_ready`` and ``pred_ready`` rise on the third rising edge at which ``rst_n`` is sampled high, when the core leaves reset, so the first transfer can happen on the fourth. ``axi_rready`` rises on the fourth
      - as before the reset
    * - ``ahb_hreadyout``, ``ahb_hresp``
      - high and low, at all times
@@ -247,8 +247,7 @@ The two resets are independent (Interface of the OBMC blender, Resets).
 
 The core's control state is held in reset from the third edge at which
 ``rst_n`` is sampled low, and the core leaves reset on the third rising edge
-at which ``rst_n`` is sampled high, so the first transfer can happen on the
-fourth.
+at which ``rst_n`` is sampled high.
 
 Port budgets
 ------------

@@ -456,24 +456,24 @@ Resets
 The two resets are independent.
 
 ``rst_n`` is sampled by ``clk`` through a two-stage synchronizer, so it is
-asserted and released synchronously. From the second rising edge of ``clk``
-at which ``rst_n`` is sampled low, ``cmd_ready``, ``mi_ready``,
-``pred_ready``, ``out_valid``, ``axi_arvalid`` and ``axi_rready`` are low, and
-from the third all control state of the core is held in reset. They rise on
-the third rising edge at which ``rst_n`` is sampled high, when the core leaves
-reset, so the first transfer can happen on the fourth. ``rst_n`` must be low for
-at least 4 ``clk`` cycles, and ``clk`` must run while it is low. A core reset
-drops every block in flight and every queued record and command, clears the
-reference cache and the counters, and leaves the register slave as it is. A
-core reset during a configuration copy ends that copy, and ``CFG_READY`` may
-then read 0 although the core has not kept the set. So, while ``rst_n`` is
-still low and at least 8 ``clk`` and 4 ``hclk`` cycles after asserting it,
-software reads ``CFG_READY``. If it reads 0, software writes the set of the
-frame that the streams restart with and then ``CFG_READY``, and only then
-releases ``rst_n``. If it reads 1, the offered set is kept for the first
-frame-start after the reset. The
-inter predictor and reconstruction are reset with the block, or restart their
-streams at a frame-start record and a block boundary.
+asserted and released synchronously. From the second rising edge of ``clk`` at
+which ``rst_n`` is sampled low, ``cmd_ready``, ``mi_ready``, ``pred_ready``,
+``out_valid``, ``axi_arvalid`` and ``axi_rready`` are low, and from the third
+all control state of the core is held in reset. ``cmd_ready``, ``mi_ready`` and
+``pred_ready`` rise on the third rising edge at which ``rst_n`` is sampled
+high, when the core leaves reset, so the first transfer can happen on the
+fourth. ``axi_rready`` rises on the fourth. ``rst_n`` must be low for at least
+4 ``clk`` cycles, and ``clk`` must run while it is low. A core reset drops
+every block in flight and every queued record and command, clears the reference
+cache and the counters, and leaves the register slave as it is. A core reset
+during a configuration copy ends that copy, and ``CFG_READY`` may then read 0
+although the core has not kept the set. So, while ``rst_n`` is still low and at
+least 8 ``clk`` and 4 ``hclk`` cycles after asserting it, software reads
+``CFG_READY``. If it reads 0, software writes the set of the frame that the
+streams restart with and then ``CFG_READY``, and only then releases ``rst_n``.
+If it reads 1, the offered set is kept for the first frame-start after the
+reset. The inter predictor and reconstruction are reset with the block, or
+restart their streams at a frame-start record and a block boundary.
 
 A core reset must not come while reads are outstanding, because it drops the
 table of outstanding reads and a late beat would otherwise be taken as data of

@@ -581,8 +581,8 @@ next. The second stage closes the six ready and valid outputs directly, so the
 ports still shut on the second edge at which ``rst_n`` is sampled low. A
 distribution stage of twenty flops follows, which all take the second stage's
 output on the same edge, so the units are reset from the third edge and leave
-reset together on the third rising edge at which ``rst_n`` is sampled high,
-so the first transfer can happen on the fourth. Twelve of
+reset together on the third rising edge at which ``rst_n`` is sampled high.
+Twelve of
 the copies drive one group each: the three input
 skids, the AXI port handshakes, the output skid, and the resets of the register
 slave's core side, the scanner, the sequencer, the cache, the interpolator,
